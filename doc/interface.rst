@@ -231,7 +231,7 @@ At each level, with node word *w* and nibble *n*:
 Result indexes are computed modulo 1,024. A match at a later level replaces an earlier one. When
 the walk ends, the best match of the segment selects one 16-bit index from the segment's result
 memory: word index[9:2], bits 16 *m* + 15 to 16 *m* for *m* = index[1:0]. A segment with no
-match of its own passes on the match that it received, so the lo segment returns the hi
+match of its own leaves its result memory unread and passes on the match that it received, so the lo segment returns the hi
 segment's match when it finds none. A child address computed at the hi segment's last level is
 the lo segment's level 1 address. Prefixes of length 8\ *L* (/64 at eight levels) lie one stride
 beyond the lo segment's last level, and are stored as leaf nodes there.
@@ -261,7 +261,7 @@ quarter write never splits a block pointer.
 The unique block table holds 2,048 blocks of eight 8-bit next-hop values, indexed by the block
 pointer. Values 0 to 3 (column bits 2:0 = 0 to 3) are in the first 2048x39 memory and values 4 to
 7 in the second, each word holding 32 data bits and 7 check bits. A next-hop value of 0 marks an
-empty cell inside a shared block and gives the row's default.
+empty cell inside a block that several rows use, and gives the row's default.
 
 .. list-table:: Unique block word
    :header-rows: 1
@@ -411,8 +411,9 @@ testbench plant errors. Reads never count errors.
      - read, write clears
      - Bits 10:0 word, bit 11 memory, bit 12 uncorrectable, bit 15 valid
 
-Unused bits read as zero, and so do register numbers 6 to 15. A write to register 3, 4 or 5
-clears all three. The counters count only lookups that read a unique block word, so an unused or
+Unused bits read as zero, and so do register numbers 6 to 15. Writes to registers 0 and 6 to 15
+are ignored. A write to register 3, 4 or 5 clears all three. Register 5 takes the word, memory
+and kind of every counted error, the latest one winning, also after a counter has saturated. The counters count only lookups that read a unique block word, so an unused or
 unwritten word is never counted. Each counts to 65,535 and then holds.
 
 Ordering

@@ -1,0 +1,3 @@
+"""Forwarding lookup reference model"""
+
+from model import encode, fib, probes, rules, trie
