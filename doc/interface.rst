@@ -330,7 +330,8 @@ reacts.
 Every access is carried out in an idle slot of the lookup pipeline. The block places the access's
 operands on an internal write bus and marks the next idle slot with a token. Each memory or
 register acts when the token passes it, and the access completes when the token leaves the last
-pipeline stage, 43 cycles after its slot. ``reg_ack`` then rises. A quarter write to the block
+pipeline stage. ``reg_ack`` is driven high from edge *s* + 43, where *s* is the edge that took
+the token into the request register, the same edge that would drive a lookup's result. A quarter write to the block
 pointers uses two slots one after the other (see `Ordering`_). With at most 15 requests in 16
 cycles, an access is acknowledged within 64 cycles of ``reg_req`` rising, and a quarter write
 within 128.
@@ -374,7 +375,8 @@ number 8 is the result memory. Other memory numbers are reserved: a write to the
 nothing and a read returns zero.
 
 A quarter write reads the row and writes it back with the new quarter, so the other quarters,
-the default next hop among them, are kept. A unique block write stores both words with their
+the default next hop among them, are kept. Memories start with random contents, so software must
+write all four quarters of a row before any lookup uses it. A unique block write stores both words with their
 check bits. A unique block read returns the stored data bits of both words without correction.
 A raw write stores the given 39 bits in one memory exactly, check bits included, which lets a
 testbench plant errors. Reads never count errors.
