@@ -462,8 +462,8 @@ Partition ports
 ---------------
 
 ``trie_segment`` has every signal port on its south edge at R0, inputs at the west end, the
-write bus in the middle and outputs at the east end, in the order of the table. Every port is
-registered next to its pin. The output registers take a slot 2\ *L* + 2 edges after the input
+write bus in the middle and outputs at the east end, in the order of the table. Every port but
+the clock and the test controls is registered next to its pin. The output registers take a slot 2\ *L* + 2 edges after the input
 registers: *L* levels of two cycles, the result memory read and the output register.
 
 .. list-table::
@@ -571,4 +571,5 @@ completed. A segment acts on a token only when ``upd_valid`` is high. The token 
 memory of level *k* *2k* - 1 edges after the input registers take it, and the result memory
 2\ *L* + 1 edges after. For a read, ``upd_rvalid`` is high for the one cycle in which the
 read-back register holds the new word, and ``upd_rdata`` then holds that word until the next
-token read. In a slot that holds neither a lookup nor a token, the segment reads no memory.
+token read. In a slot that holds neither a lookup nor a token, the segment reads no memory. ``in_valid`` and
+``in_token`` are never high together, since a token takes only an idle slot.
