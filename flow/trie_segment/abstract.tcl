@@ -1,0 +1,22 @@
+# Trie segment abstract views
+
+# Load one corner only. With both loaded, the fast model takes the slow
+# clock-to-output delays and hides hold misses at the block.
+set_thread_count $::env(THREADS)
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+foreach lib [concat $::env(CORNER_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+}
+read_db $::env(INPUT)
+
+# Constraints. Make sets SKIP_DRIVING_CELLS, because the model would count a driving cell into every arc.
+source $::env(FLOW_COMMON)/read_sdc.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+estimate_parasitics -placement
+
+# Write the timing model, and the LEF once
+write_timing_model -library_name $::env(DESIGN)_$::env(CORNER) -cell_name $::env(DESIGN) $::env(TIMING_MODEL)
+if {[info exists ::env(ABSTRACT_LEF)]} {
+    write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)
+}
