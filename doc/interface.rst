@@ -458,6 +458,24 @@ effect. The host must lower ``reg_req`` before ``rst_n`` rises and keep it low u
 and then issue again any access that was not acknowledged. After reset the block waits to sample
 ``reg_req`` low before it starts an access, as after every acknowledge.
 
+Scan chains
+-----------
+
+Every flip-flop of the block and of its partitions is a scan flop, and the flops form eight
+chains from ``scan_in[j]`` to ``scan_out[j]``. To shift, you hold ``scan_en`` and ``test_mode``
+high and clock ``clk`` at up to 100 MHz. ``test_mode`` opens every clock gate, so gated flops
+shift too. Memories are not in the chains.
+
+The scan flop has only an inverting output, which drives the next flop's scan input, so each
+stage inverts. A bit sampled from ``scan_in[j]`` at edge *t* is driven on ``scan_out[j]`` from
+edge *t* + *N* - 1, where *N* is the length of the chain, and is inverted when *N* is odd.
+
+Chain *j* of the block first passes through chain *j* mod 2 of partition *j* / 2, in the order
+``u_dst_hi``, ``u_dst_lo``, ``u_src_hi``, ``u_src_lo``, and then through one eighth of the
+block's own flops. Each partition has two chains, ``scan_in[k]`` to ``scan_out[k]``, of half its
+flops each. The register that samples ``rst_n`` never starts or ends a chain. The layout flow
+writes the order of each chain to a chain file, from which the chain lengths are taken.
+
 Partition ports
 ---------------
 
