@@ -2,15 +2,22 @@
 
 import random
 import sys
+import textwrap
 from pathlib import Path
 
+from model.fib import Fib
 from model.rules import ADDRESS_MASK, Prefix, parse
+from model.trie import CapacityError
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 WILDCARD = "::/0"
 
 HEADING = f"# {'destination':<24} {'source':<26} port  rewrite   flags"
+
+# Records of the dense sets: 0 to 125 for the sources, then direct next hops, and the row default
+SOURCE_RECORDS = 126
+DEFAULT_RECORD = 250
 
 
 def prefix(value, length):
@@ -172,8 +179,171 @@ def workload():
     return lines
 
 
+def node_prefix(level, path, position):
+    """Prefix at an internal position of the node at a trie level (1 to 16) and path."""
+    length = (position + 1).bit_length() - 1
+    top = position + 1 - (1 << length)
+    total = 4 * (level - 1) + length
+    return Prefix(total, (path << length | top) << (64 - total))
+
+
+def child_prefix(level, path, nibble):
+    """Length-0 prefix of a child, which is a leaf prefix of the node when the node is a leaf."""
+    return Prefix(4 * level, (path << 4 | nibble) << (64 - 4 * level))
+
+
+def bitmap(generator, width, least=2, densities=(0.1, 0.2, 0.35, 0.5, 0.65, 0.8, 0.9, 1.0)):
+    """Random subset of width bits, with a density drawn per node from sparse to full."""
+    density = generator.choice(densities)
+    while True:
+        bits = [bit for bit in range(width) if generator.random() < density]
+        if len(bits) >= least:
+            return bits
+
+
+def dense_trie(generator, first, last, stems, root=(), leaf_root=False, few_children=False):
+    """Prefixes of a trie with about stems rich nodes at every level from first to last.
+
+    Half the rich nodes are leaves, whose children hold only a length-0 prefix. The others are
+    inner nodes, which lead to the rich nodes of the next level and to thin children with a
+    single prefix of length 1 to 3. few_children keeps most nodes to one to four children, and
+    root gives the root's internal positions when the window starts below it. Returns the
+    prefixes, the thin ones among them, and spare prefixes for free nibbles of the rich nodes.
+    """
+    prefixes = []
+    thin = []
+    spare = []
+    if first > 1:
+        prefixes += [node_prefix(1, 0, position) for position in root]
+    if first == 1:
+        paths = [0]
+    else:
+        paths = sorted({generator.getrandbits(4 * (first - 1)) for _ in range(stems)})
+    for level in range(first, last + 1):
+        # Make half the nodes leaves, keeping an inner node to go on
+        if level == 16 or leaf_root:
+            leaves = set(paths)
+        else:
+            leaves = set(generator.sample(paths, len(paths) // 2))
+
+        # Fill one leaf completely and give one inner node every child, for the longest counts
+        full_leaf = min(leaves, default=None)
+        full_inner = min(set(paths) - leaves, default=None)
+
+        # Give three nodes with few children prefixes 0 to 14, 0 to 6 and 0 to 2, so that a
+        # winner at every position sees every prefix below it set
+        others = [path for path in paths if path not in (full_leaf, full_inner)]
+        generator.shuffle(others)
+        patterns = dict(zip(others, (range(15), range(7), range(3))))
+
+        # Spread the thin children over every position
+        positions = []
+        for _ in range(16):
+            positions += generator.sample(range(1, 15), 14)
+
+        following = []
+        inner = len(paths) - len(leaves)
+        for path in paths:
+            if path == full_leaf:
+                internal = list(range(15))
+            elif path in patterns:
+                internal = list(patterns[path])
+            else:
+                internal = bitmap(generator, 15, least=0 if path in leaves else 2)
+            prefixes += [node_prefix(level, path, position) for position in internal]
+            if path in (full_leaf, full_inner):
+                children = list(range(16))
+            elif few_children or path in patterns:
+                children = generator.sample(range(16), generator.randint(1, 4))
+            else:
+                children = bitmap(generator, 16)
+            free = [nibble for nibble in range(16) if nibble not in children]
+            if path in leaves:
+                prefixes += [child_prefix(level, path, nibble) for nibble in children]
+                spare += [child_prefix(level, path, nibble) for nibble in free]
+                continue
+            generator.shuffle(children)
+            onward = children[:-(-stems // inner)] if level < last else []
+            following += [path << 4 | nibble for nibble in onward]
+            for nibble in children[len(onward):]:
+                child = node_prefix(level + 1, path << 4 | nibble, positions.pop())
+                prefixes.append(child)
+                thin.append(child)
+            spare += [node_prefix(level + 1, path << 4 | nibble, generator.randrange(1, 15)) for nibble in free]
+        paths = sorted(generator.sample(following, min(stems, len(following))))
+    generator.shuffle(spare)
+    return prefixes, thin, spare
+
+
+def dense(number):
+    """Rule set dense at source level number (1 and 2 for the first) and, for odd numbers, at
+    destination levels number and number + 1. Both roots have prefixes too.
+
+    Every set names exactly SOURCE_RECORDS sources and uses its records in one order, so the
+    next-hop map and the blocks stay the same from one set to the next.
+    """
+    generator = random.Random(100 + number)
+    for _ in range(100):
+        # Cycle the roots through the three patterns and random bitmaps
+        patterns = [range(15), range(7), range(3)] + [bitmap(generator, 15) for _ in range(5)]
+        sources, _, spare = dense_trie(generator, number, max(number, 2), 8, root=patterns[(number - 1) % 8],
+                                       few_children=True)
+        sources = [src for src in sources if src.length]
+        if len(sources) > SOURCE_RECORDS or len(sources) + len(spare) < SOURCE_RECORDS:
+            continue
+        sources += spare[:SOURCE_RECORDS - len(sources)]
+        if number % 2:
+            destinations, thin, _ = dense_trie(generator, number, number + 1, 10,
+                                               root=patterns[(number // 2 - 1) % 8])
+            rows = generator.sample(thin, 2)
+        else:
+            destinations = []
+            rows = [prefix(generator.getrandbits(64), generator.randrange(8, 48)) for _ in range(2)]
+        title = f"source level {number}" if number > 1 else "source levels 1 and 2"
+        if number % 2:
+            title += f" and destination levels {number} and {number + 1}"
+        lines = dense_lines(f"Dense trie nodes at {title}, counting the hi and lo segments' levels as 1 to "
+                            "16. Those levels hold several nodes with random partial internal bitmaps, both "
+                            "inner nodes with random partial sets of children and leaves whose children hold "
+                            "only a length-0 prefix. Both roots have prefixes too.", destinations, sources, rows)
+        try:
+            for leaves in ("last", "any"):
+                Fib(parse("\n".join(lines), "dense"), 8, leaves=leaves)
+        except CapacityError:
+            continue
+        return lines
+    raise CapacityError(f"dense{number:02}: no draw fits the tables")
+
+
+def dense_root():
+    """Roots of both dimensions as leaves with every internal and leaf prefix."""
+    generator = random.Random(100)
+    destinations, _, _ = dense_trie(generator, 1, 1, 1, leaf_root=True)
+    sources, _, _ = dense_trie(generator, 1, 1, 1, leaf_root=True)
+    sources = [src for src in sources if src.length]
+    rows = generator.sample([dst for dst in destinations if dst.length == 4], 2)
+    return dense_lines("Both roots are leaves with every prefix of one to four bits, and the destination root "
+                       "holds ::/0 too. Every lookup ends at level 1.", destinations, sources, rows)
+
+
+def dense_lines(note, destinations, sources, rows):
+    """Rules of a dense set: two rows that name every source, then direct next hops."""
+    note += (" Two destinations are rows that name every source, each source with its own next hop. The "
+             "other destinations have direct next hops.")
+    lines = ["# " + line for line in textwrap.wrap(note, 86)] + ["", HEADING]
+    lines.append(rule(str(rows[0]), WILDCARD, DEFAULT_RECORD))
+    for number, row in enumerate(rows):
+        for order, src in enumerate(sources):
+            lines.append(rule(str(row), str(src), order if number == 0 else len(sources) - 1 - order))
+    for order, dst in enumerate(dst for dst in destinations if dst not in rows):
+        lines.append(rule(str(dst), WILDCARD, SOURCE_RECORDS + order % (DEFAULT_RECORD - SOURCE_RECORDS)))
+    return lines
+
+
 SETS = {"lengths": lengths, "lengths56": lambda: lengths(56), "lengths48": lambda: lengths(48),
-        "strides": strides, "workload": workload}
+        "strides": strides, "workload": workload,
+        "dense_root": dense_root,
+        **{f"dense{number:02}": (lambda number=number: dense(number)) for number in range(1, 17)}}
 
 
 def main(argv=None):

@@ -75,13 +75,16 @@ def block_number(order):
 
 class Fib:
 
-    def __init__(self, ruleset, levels=8, dst_root=0, src_root=0):
+    def __init__(self, ruleset, levels=8, dst_root=0, src_root=0, leaves="last"):
         if levels not in (6, 7, 8):
             raise ValueError(f"levels must be 6, 7 or 8, not {levels}")
         if not (0 <= dst_root < 256 and 0 <= src_root < 256):
             raise ValueError("root addresses are 8 bits")
+        if leaves not in ("last", "any"):
+            raise ValueError(f"leaves must be 'last' or 'any', not {leaves!r}")
         self.ruleset = ruleset
         self.levels = levels
+        self.leaves = leaves
         self.image = self._build(dst_root, src_root)
 
         # Start from blank memories and load the image
@@ -165,8 +168,10 @@ class Fib:
 
         # Build the tries of both dimensions
         self.tries = {
-            "dst": trie.build(self.dst_indexes, self.levels, dst_root, name=f"{ruleset.name} destination"),
-            "src": trie.build(self.columns, self.levels, src_root, name=f"{ruleset.name} source"),
+            "dst": trie.build(self.dst_indexes, self.levels, dst_root, name=f"{ruleset.name} destination",
+                              leaves=self.leaves),
+            "src": trie.build(self.columns, self.levels, src_root, name=f"{ruleset.name} source",
+                              leaves=self.leaves),
         }
 
         # Write image, tables first and roots last
@@ -295,13 +300,15 @@ class Fib:
             raise UnwrittenWord(f"lookup uses quarter {quarter} of row {row}, which was never written")
         return value
 
-    def _walk(self, segment, key, node_valid, node, match):
+    def _walk(self, segment, key, node_valid, node, match, visits=None):
         best = None
         for level in range(1, self.levels + 1):
             if not node_valid:
                 break
             fields = encode.unpack_node(self._fetch(f"{segment}.level{level}", node))
             nibble = key >> (32 - 4 * level) & 0xF
+            if visits is not None:
+                visits.append((segment, level, fields, nibble))
             internal = fields["internal"]
             external = fields["external"]
 
@@ -332,14 +339,20 @@ class Fib:
         lo = address >> (64 - 2 * width) & (1 << width) - 1
         return hi << (32 - width), lo << (32 - width)
 
-    def _match(self, dimension, address):
+    def _match(self, dimension, address, visits=None):
         root = self.roots[dimension]
         if root is None:
             raise UnwrittenWord(f"lookup uses the {dimension} root register, which was never written")
         hi_key, lo_key = self.keys(address)
-        node_valid, node, match = self._walk(f"{dimension}_hi", hi_key, True, root, None)
-        _, _, match = self._walk(f"{dimension}_lo", lo_key, node_valid, node, match)
+        node_valid, node, match = self._walk(f"{dimension}_hi", hi_key, True, root, None, visits)
+        _, _, match = self._walk(f"{dimension}_lo", lo_key, node_valid, node, match, visits)
         return match
+
+    def visits(self, dimension, address):
+        """Node words that a lookup reads in one dimension, as (segment, level, fields, nibble)."""
+        visits = []
+        self._match(dimension, address & MASK64, visits)
+        return visits
 
     def trace(self, dst64, src64, count_errors=False):
         """Walk every table for one lookup and return what each step found."""

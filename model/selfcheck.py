@@ -197,19 +197,34 @@ def check_capacities(fail, generator):
             fail(f"capacity: {overflowing.name} were accepted")
 
 
+def leaf_nodes(fib):
+    """Leaf nodes of both tries above the lo segment's last level."""
+    count = 0
+    for segments in fib.tries.values():
+        for half, segment in enumerate(segments):
+            for local, level in enumerate(segment.levels, start=1):
+                if half == 1 and local == fib.levels:
+                    continue
+                count += sum(encode.unpack_node(word)["leaf"] for word in level.values())
+    return count
+
+
 def check_case(fail, path, levels_list, lookups, seed):
     ruleset = rules.load(path)
     for levels in levels_list:
         if ruleset.longest() > 8 * levels:
             print(f"{ruleset.name}: {levels} levels skipped, prefixes reach /{ruleset.longest()}")
             continue
-        for dst_root, src_root in ROOTS:
-            label = f"{ruleset.name} levels {levels} roots {dst_root:#04x}/{src_root:#04x}"
+        # Build leaves at any level with one pair of roots only, to save time
+        for (dst_root, src_root), leaves in [(roots, "last") for roots in ROOTS] + [(ROOTS[-1], "any")]:
+            label = f"{ruleset.name} levels {levels} roots {dst_root:#04x}/{src_root:#04x} leaves {leaves}"
             try:
-                fib = Fib(ruleset, levels, dst_root, src_root)
+                fib = Fib(ruleset, levels, dst_root, src_root, leaves=leaves)
             except CapacityError as error:
                 fail(f"{label}: {error}")
                 continue
+            if leaves == "last" and leaf_nodes(fib):
+                fail(f"{label}: {leaf_nodes(fib)} leaf nodes above the last level")
             generator = random.Random(seed)
             pairs = probes.directed(ruleset, generator) + probes.scattered(ruleset, generator, lookups)
 
@@ -220,6 +235,8 @@ def check_case(fail, path, levels_list, lookups, seed):
             print(f"{label}: {len(pairs)} lookups, {differences} differences, "
                   + ", ".join(f"{count} {case}" for case, count in sorted(cases.items())))
             print(f"{label}: {planted}")
+            if leaves == "any":
+                print(f"{label}: {leaf_nodes(fib)} leaf nodes above the last level")
 
 
 def main(argv=None):

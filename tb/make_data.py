@@ -386,6 +386,29 @@ def directed_pairs(ruleset, generator):
     return pairs
 
 
+def aimed_pairs(ruleset, generator):
+    """Lookups at the edges of every prefix of both dimensions.
+
+    The source addresses go with destinations inside a row that names every source, so that
+    each source prefix decides the answer.
+    """
+    sources = [source for source in ruleset.sources() if source.length]
+    rows = [destination for destination, group in ruleset.by_destination.items()
+            if sources and all(source in group for source in sources)]
+    pairs = []
+    for destination in ruleset.destinations():
+        for dst in around(destination, generator):
+            pairs.append((dst, generator.getrandbits(64)))
+    for source in sources if rows else []:
+        for src in around(source, generator):
+            row = generator.choice(rows)
+            dst = row.value | generator.getrandbits(64) & ADDRESS_MASK >> row.length
+            if ruleset.match_destination(dst) == row:
+                pairs.append((dst, src))
+    generator.shuffle(pairs)
+    return pairs
+
+
 def node_candidates(fib, segment, memory):
     """Node words with one bitmap bit cleared, which keeps every walk inside written words."""
     candidates = []
@@ -1086,10 +1109,63 @@ def make_reset_handshake(seed):
     return run
 
 
-def make_cases(seed, budget_writes=1900):
+class WalkCoverage:
+    """Node outcomes that lookups reach, by segment and level.
+
+    Only outcomes that decide the answer count: the match that wins a segment and is not
+    replaced by the lo segment, and every child taken. Source outcomes count only for lookups
+    that reach a row.
+    """
+
+    def __init__(self):
+        self.items = set()
+
+    def add(self, fib, dst, src):
+        trace = fib.trace(dst, src)
+        self._add_walk(fib.visits("dst", dst))
+        if trace.row is not None:
+            self._add_walk(fib.visits("src", src))
+
+    def _add_walk(self, visits):
+        winners = {}
+        for segment, level, fields, nibble in visits:
+            internal = fields["internal"]
+            rank = encode.popcount(fields["external"] & (1 << nibble) - 1)
+            hit = fields["external"] >> nibble & 1
+            positions = [encode.internal_position(length, nibble) for length in (3, 2, 1, 0)]
+            position = next((position for position in positions if internal >> position & 1), None)
+            if hit and fields["leaf"]:
+                winners[segment] = [(level, "leaf rank", rank), (level, "leaf total", encode.popcount(internal))]
+            elif position is not None:
+                winners[segment] = [(level, "position", position)]
+                winners[segment] += [(level, "pair", below, position, internal >> below & 1)
+                                     for below in range(position)]
+            if hit and not fields["leaf"]:
+                self.items.add((segment, level, "child rank", rank))
+        for segment, items in winners.items():
+            if segment.endswith("_hi") and segment.replace("_hi", "_lo") in winners:
+                continue
+            self.items.update((segment,) + item for item in items)
+
+    def summary(self):
+        """One line a segment: positions, position pairs, child ranks, leaf ranks and totals per level."""
+        kinds = (("position", 15), ("pair", 210), ("child rank", 16), ("leaf rank", 16), ("leaf total", 16))
+        lines = []
+        for segment in encode.SEGMENTS:
+            counts = []
+            for kind, size in kinds:
+                per_level = [sum(1 for item in self.items if item[:3] == (segment, level, kind)) for level in range(1, 9)]
+                counts.append(f"{kind} {'/'.join(str(count) for count in per_level)} of {size}")
+            lines.append(f"{segment}: " + ", ".join(counts))
+        return lines
+
+
+def make_cases(seed, budget_writes=6500):
     run = None
     skipped = []
     version = 0
+    coverage = WalkCoverage()
+    written = {}
     for path in sorted(CASES.glob("*.rules")):
         ruleset = rules.load(path)
         if path.stem.startswith("levels"):
@@ -1098,29 +1174,45 @@ def make_cases(seed, budget_writes=1900):
         if path.stem == "workload":
             skipped.append(f"{path.name} (in the workload run)")
             continue
+
+        # Let the dense sets place leaves at every level
+        dense = path.stem.startswith("dense")
         try:
-            fib = Fib(ruleset, 8, dst_root=0x10 + 0x25 * version & 0xFF, src_root=0xF0 - 0x13 * version & 0xFF)
+            fib = Fib(ruleset, 8, dst_root=0x10 + 0x25 * version & 0xFF, src_root=0xF0 - 0x13 * version & 0xFF,
+                      leaves="any" if dense else "last")
         except ValueError as error:
             skipped.append(f"{path.name} ({error})")
             continue
-        if run is not None and len(fib.image) > budget_writes:
-            skipped.append(f"{path.name} ({len(fib.image)} writes, over the time budget)")
+        # Leave out the words that already hold their value
+        image = [(address, data) for address, data in fib.image if written.get(address) != data]
+        if run is not None and len(image) > budget_writes:
+            skipped.append(f"{path.name} ({len(image)} writes, over the time budget)")
             continue
         if run is None:
             run = Run("cases", fib, seed)
         else:
             run.fib = fib
-        budget_writes -= len(fib.image)
-        run.say(f"rule set {path.name}, {len(ruleset.rules)} rules in {len(fib.image)} writes")
-        run.load()
+        budget_writes -= len(image)
+        run.say(f"rule set {path.name}, {len(ruleset.rules)} rules in {len(image)} writes"
+                + (f", {len(fib.image) - len(image)} more already in place" if len(image) < len(fib.image) else "")
+                + (", leaves at any level" if dense else ""))
+        run.load(image)
+        written.update(image)
         run.read(encode.register_address(encode.REGISTER_DST_ROOT))
-        pairs = request_pairs(ruleset, run.generator, 500)
+        if dense:
+            pairs = aimed_pairs(ruleset, run.generator) + request_pairs(ruleset, run.generator, 200)
+        else:
+            pairs = request_pairs(ruleset, run.generator, 500)
         check_pairs(fib, pairs)
+        for dst, src in pairs:
+            coverage.add(fib, dst, src)
         run.traffic(pairs, period=16, busy=15)
         run.drain()
         version += 1
     for note in skipped:
         run.say(f"rule set left out: {note}")
+    for line in coverage.summary():
+        print(f"make_data: cases reach {line}")
     return run
 
 
