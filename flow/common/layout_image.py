@@ -16,6 +16,11 @@ LAYERS = [
     ("20/2", 0xcc0000, 0xcc0000, 0),   # M5 pins
 ]
 
+# Signal wires, drawn under the pins when WIRE_LAYERS names them (for a routed DEF)
+WIRE_COLOURS = [0x9fc5e8, 0xb6d7a8, 0xf9cb9c, 0xd5a6bd, 0xa2c4c9]
+wires = [(name, WIRE_COLOURS[index % len(WIRE_COLOURS)])
+         for index, name in enumerate(os.environ.get("WIRE_LAYERS", "").split())]
+
 lefs = os.environ["LEFS"].split()
 image = os.environ["IMAGE"]
 width = int(os.environ.get("IMAGE_WIDTH", "1200"))
@@ -35,7 +40,8 @@ view.max_hier()
 
 # Draw the chosen layers only
 view.clear_layers()
-for source, fill, frame, dither in LAYERS:
+layers = LAYERS[:-1] + [(name, colour, colour, 1) for name, colour in wires] + LAYERS[-1:]
+for source, fill, frame, dither in layers:
     node = pya.LayerPropertiesNode()
     node.source = f"{source}@1"
     node.fill_color = fill

@@ -83,7 +83,7 @@ Abstract
 --------
 
 ``make -C flow trie_segment-abstract`` writes ``trie_segment.lef``, ``trie_segment_slow.lib`` and
-``trie_segment_fast.lib`` into ``build/flow/trie_segment/views/``, each timing model in its own
+``trie_segment_fast.lib`` into ``build/flow/trie_segment/views_placed/``, each timing model in its own
 OpenROAD session with one corner loaded and the SDC read with ``SKIP_DRIVING_CELLS=1``.
 
 Not checked

@@ -1,11 +1,13 @@
 Trie segment runs
 =================
 
-Run 4 is what ``make -C flow ci`` gives with the current flow, at 4 threads. Timing is read at the end of ``trie_segment-place`` with ideal
-clocks, 5% OCV, 28 ps setup and 8 ps hold uncertainty and parasitics estimated from placement.
-Setup is the slow corner (SS) and hold is the fast corner (FF). The memories have a typical
-view only, so every memory arc is an estimate. Cells and cell area leave out taps and endcaps.
-No run has reached routing yet, so the DRC count is not available.
+Run 7 is what ``make -C flow trie_segment-gds`` gives with the current flow, at 4 threads, and
+it is the layout that was signed off. Timing up to run 4 is read at the end of
+``trie_segment-place`` with ideal clocks, from run 6 at the last stage reached with the
+propagated tree, and for run 7 from sign-off. Every figure includes 5% OCV and 28 ps setup and
+8 ps hold uncertainty. Setup is the slow corner (SS) and hold is the fast corner (FF). The
+memories have a typical view only, so every memory arc is an estimate. Cells and cell area
+leave out taps, endcaps and fill. DRC is the router's violation count.
 
 .. list-table::
    :header-rows: 1
@@ -60,3 +62,33 @@ No run has reached routing yet, so the DRC count is not available.
      - 806
      - 6,324
      - `First placement <first_placement.rst>`_
+   * - 5
+     - Detailed placement with scan chains, check passed
+     - +16.0
+     - 0
+     - +19.9
+     -
+     - not run
+     - 915
+     - 6,661
+     - `Scan insertion <scan_insertion.rst>`_
+   * - 6
+     - Detailed route (input and output delay 659 ps)
+     - +4.3 at global route
+     - 0
+     - +10.0 at global route
+     - 0
+     - 0
+     - 1,098
+     - 8,805
+     - `Clock tree and global route <clock_tree.rst>`_
+   * - 7
+     - Signed off but for IR drop (input and output delay 565 ps)
+     - +78.8
+     - 0
+     - +0.2
+     - 0
+     - 0
+     - 1,101
+     - 8,809
+     - `Routed partition <routed_partition.rst>`_
