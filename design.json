@@ -1,9 +1,10 @@
 {
   "top": "fib_lookup",
-  "files": ["rtl/fib_pkg.sv", "rtl/clock_gate.sv", "rtl/data_ring.sv", "rtl/fib_lookup.sv", "rtl/nexthop_map.sv",
-            "rtl/request_port.sv", "rtl/secded_decode.sv", "rtl/secded_encode.sv", "rtl/sram_2048x39.sv",
-            "rtl/sram_256x256.sv", "rtl/sram_256x34.sv", "rtl/sram_256x64.sv", "rtl/table_stage.sv",
-            "rtl/trie_level.sv", "rtl/trie_node.sv", "rtl/trie_result.sv", "rtl/trie_segment.sv", "rtl/update_unit.sv"],
+  "files": ["rtl/fib_pkg.sv", "rtl/bus_station.sv", "rtl/clock_gate.sv", "rtl/data_ring.sv", "rtl/fib_lookup.sv",
+            "rtl/nexthop_map.sv", "rtl/read_station.sv", "rtl/request_port.sv", "rtl/secded_decode.sv",
+            "rtl/secded_encode.sv", "rtl/sram_2048x39.sv", "rtl/sram_256x256.sv", "rtl/sram_256x34.sv",
+            "rtl/sram_256x64.sv", "rtl/table_stage.sv", "rtl/trie_level.sv", "rtl/trie_node.sv", "rtl/trie_result.sv",
+            "rtl/trie_segment.sv", "rtl/update_unit.sv"],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 0.941, "target_ns": 0.941}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},

@@ -7,9 +7,10 @@
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "fib_lookup_tb",
-    "files": ["rtl/data_ring.sv", "rtl/fib_lookup.sv", "rtl/nexthop_map.sv", "rtl/request_port.sv",
-              "rtl/secded_decode.sv", "rtl/secded_encode.sv", "rtl/sram_2048x39.sv", "rtl/sram_256x256.sv",
-              "rtl/sram_256x34.sv", "rtl/table_stage.sv", "rtl/update_unit.sv", "tb/fib_lookup_tb.sv"],
+    "files": ["rtl/bus_station.sv", "rtl/data_ring.sv", "rtl/fib_lookup.sv", "rtl/nexthop_map.sv",
+              "rtl/read_station.sv", "rtl/request_port.sv", "rtl/secded_decode.sv", "rtl/secded_encode.sv",
+              "rtl/sram_2048x39.sv", "rtl/sram_256x256.sv", "rtl/sram_256x34.sv", "rtl/table_stage.sv",
+              "rtl/update_unit.sv", "tb/fib_lookup_tb.sv"],
     "inc": [],
     "data": ["tb/data"],
     "instance": "dut.u_dst_hi",

@@ -161,6 +161,6 @@ after reset.
        analysis then counts.
      - Serious
      - The partition is analysed with supply sources only where the block's M7 straps cross
-       its M6 straps, at a fixed M7 pitch of 20 um per rail that the block grid uses as well.
+       its M6 straps, at the block grid's fixed M7 pitch of 10.8 um per rail.
      - Sign-off ir at both levels
      - Not yet run

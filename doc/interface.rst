@@ -328,7 +328,8 @@ acknowledge, so an access is never taken twice. A host may register ``reg_ack`` 
 reacts.
 
 Every access is carried out in an idle slot of the lookup pipeline. The block places the access's
-operands on an internal write bus and marks the next idle slot with a token. Each memory or
+operands on an internal write bus and marks the first idle slot at least two edges later with a
+token. Each memory or
 register acts when the token passes it, and the access completes when the token leaves the last
 pipeline stage. ``reg_ack`` is driven high from edge *s* + 43, where *s* is the edge that took
 the token into the request register, the same edge that would drive a lookup's result. A quarter write to the block

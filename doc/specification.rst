@@ -50,7 +50,15 @@ The block's own logic consists of these units:
 
 * The request register, the tag ring and the lo key ring. The rings hold only data, the tag for
   43 cycles and the lower key halves for 19 at eight levels, and write one row a cycle under a
-  clock gate.
+  clock gate. The key ring has 2\ *L* + 2 rows and an output register next to the lo
+  partitions, so the lo key halves reach the partitions' input registers straight from a
+  register.
+* The write bus stations, three registered copies of the write bus next to the hi partitions,
+  the lo partitions and the table stage. The update unit loads the bus, the stations copy it one
+  edge later, and the token takes an idle slot no earlier than two edges after the bus was
+  loaded, so every copy holds the access before the token passes its consumer.
+* The read-back station, which registers each partition's read word and the table stage's
+  reads before the update unit's read-back select.
 * The update unit, with the register port, the write bus to the segments, the two root
   registers, the error counters, the last error register and the staging register of the block
   pointer memories.
@@ -323,7 +331,7 @@ the ports at the first edge at which it is sampled low, before the pin register 
 the copy keeps them closed until edge *R* + 2.
 
 The stages of the block that take data from a partition (the table stage at edge 39 and the
-read-back capture of the update unit) would leave reset one edge before the partition stages
+read-back station) would leave reset one edge before the partition stages
 that feed them. These stages are therefore held in reset while either the pin register or the
 block's copy is low, so they follow the partition column of the table above. A reset of a single
 edge then still discards every slot in flight.
@@ -349,6 +357,7 @@ They are placed on these registers:
 * Each row of the tag ring and of the lo key ring, enabled when the row is written.
 * The level data registers of the segments, enabled by the slot's valid or token bit.
 * The staging register of the block pointer memories.
+* The write bus stations, enabled for the cycle after the bus loads, and the read-back station.
 * The status registers (root addresses, error counters, last error).
 
 Test
@@ -408,16 +417,26 @@ the outline by less than 1.5%.
      - 12,960
      - 161 x 81
      - 170 x 76
+   * - First synthesis, measured
+     - 4,942
+     - 682
+     - 13,210
+     - 163 x 81
+     - 168.048 x 83.160
 
 The memory row also sets a lower bound on the width. Nine memories take 9 x 16.72 = 150.5 um,
 and five pin channels of 3 um and 2 um at each end bring the row to 170 um. At the
 requirements estimate the cell area sets the outline. At the bottom-up counts the row does, and
 the height then follows from 53% utilization, which leaves the outline near 2.1:1.
 
-The first synthesis of ``trie_segment`` decides. Its scan netlist's cell count replaces the
-estimates in this table, and the outline is derived from it in the same way. Placement and
-timing repair add buffers (including hold buffers at the memory pins) after that, which raises
-the utilization by one or two points.
+The first synthesis of ``trie_segment`` gave 4,942 cells (682 um\ :sup:`2`, 978 flip-flops), a
+quarter of the requirements' estimate of 22,000 and within the bottom-up range, so the planned
+partition is 168.048 x 83.160 um (2.02:1), with 3.08 um pin channels between the memory pairs.
+The count was taken with ``LEVELS`` = 8, since six or seven levels would move it further from the
+estimate. The design is neither padded nor cut to reach the estimate. Placement and timing repair
+then add buffers (940 of them hold buffers), and the placed partition is at 53.0% utilization
+(806 um\ :sup:`2` of cells and 6,320 um\ :sup:`2` of memories over the core). The figures come from
+the runs First synthesis and First placement of the trie segment's run records.
 
 Block
 ~~~~~
@@ -675,8 +694,8 @@ between the levels.
    * - ``trie_segment``
      - 0.5%
      - 3.5
-     - The crossings of its M6 straps with the block's M7 straps, each rail's M7 straps 20 um
-       apart
+     - The crossings of its M6 straps with the block's M7 straps, each rail's M7 straps
+       10.8 um apart
    * - ``fib_lookup``
      - 2.5%
      - 17.5
@@ -689,10 +708,12 @@ between the levels.
 
 A partition is fed only where the block's M7 straps cross its M6 straps, and its current flows
 along M6 up to half the M7 pitch to reach them. The partition is therefore analysed with sources
-only at those crossings, not along every M6 pin. The M7 pitch of 20 um per rail must be the same
-in the block's grid, and each partition column is placed at a whole multiple of 20 um from the
-grid's origin, so that the crossings in the partition analysis are where the block's straps
-actually are. R0 and MX keep the x positions, so one analysis covers all four instances.
+only at those crossings, not along every M6 pin. The block's grid fixes the M7 pitch at 10.8 um
+per rail (0.544 um straps, VDD and VSS 5.4 um apart), and the partition's source points are
+taken from the block's floorplan database, so the crossings in the partition analysis are where
+the block's straps are. The east column of partitions sits 2.16 um off the M7 phase of the
+west column, and the analysis takes the phase of ``u_src_hi``. R0 and MX keep the x positions,
+so one analysis covers both instances of a column.
 
 The block carries power on its M7 straps and on an M8 and M9 mesh. The M8 and M9 straps are
 widened over the memory rows, where the current density is highest.

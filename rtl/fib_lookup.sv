@@ -64,6 +64,7 @@ module fib_lookup (
   );
 
   logic [15:0]           result_tag;
+  logic [2*KEY_BITS-1:0] ring_keys;
   logic [2*KEY_BITS-1:0] lo_keys;
 
   // Tag ring, written at edge 1 and read by the result register at edge 43
@@ -78,17 +79,23 @@ module fib_lookup (
     .read_data   (result_tag)
   );
 
-  // Lo key ring, written at edge 1 and read by the lo input registers
+  // Lo key ring, written at edge 1 and read by the key register at edge 2L + 3
   data_ring #(
     .WIDTH (2 * KEY_BITS),
-    .DEPTH (fib_pkg::SEGMENT_DEPTH + 1)
+    .DEPTH (fib_pkg::SEGMENT_DEPTH)
   ) u_key_ring (
     .clk         (clk),
     .reset_n     (reset_n),
     .test_enable (test_enable),
     .write_data  ({slot_dst[63-KEY_BITS -: KEY_BITS], slot_src[63-KEY_BITS -: KEY_BITS]}),
-    .read_data   (lo_keys)
+    .read_data   (ring_keys)
   );
+
+  // Register the lo key halves beside the lo segments
+  // The ring is one row shorter to make room for this register, so the lo input registers
+  // still take the keys at edge 2L + 4.
+  always_ff @(posedge clk)
+    lo_keys <= ring_keys;
 
   logic [31:0] dst_hi_key;
   logic [31:0] src_hi_key;
@@ -107,11 +114,50 @@ module fib_lookup (
   logic             bus_write;
   logic             bus_second;
   logic [63:0]      bus_data;
+  logic             bus_load;
   logic [3:0]       segment_select;
+  logic [1:0]       table_select;
   logic [3:0]       segment_rvalid;
   logic [3:0][63:0] segment_rdata;
   logic [7:0]       destination_root;
   logic [7:0]       source_root;
+
+  logic [1:0]  hi_select;
+  logic        hi_write;
+  logic [11:0] hi_address;
+  logic [63:0] hi_data;
+  logic [1:0]  lo_select;
+  logic        lo_write;
+  logic [11:0] lo_address;
+  logic [63:0] lo_data;
+
+  // Write bus station of the hi segments
+  bus_station #(
+    .WIDTH (77)
+  ) u_hi_station (
+    .clk            (clk),
+    .reset_n        (reset_n),
+    .test_enable    (test_enable),
+    .bus_load       (bus_load),
+    .bus_select     ({segment_select[2], segment_select[0]}),
+    .bus_word       ({bus_write, bus_address, bus_data}),
+    .station_select (hi_select),
+    .station_word   ({hi_write, hi_address, hi_data})
+  );
+
+  // Write bus station of the lo segments
+  bus_station #(
+    .WIDTH (77)
+  ) u_lo_station (
+    .clk            (clk),
+    .reset_n        (reset_n),
+    .test_enable    (test_enable),
+    .bus_load       (bus_load),
+    .bus_select     ({segment_select[3], segment_select[1]}),
+    .bus_word       ({bus_write, bus_address, bus_data}),
+    .station_select (lo_select),
+    .station_word   ({lo_write, lo_address, lo_data})
+  );
 
   // Partition chains are joined to the block chains when the scan chains are stitched
   /* verilator lint_off UNUSEDSIGNAL */
@@ -134,11 +180,11 @@ module fib_lookup (
     .in_node         (destination_root),
     .in_match_valid  (1'b0),
     .in_match        (16'd0),
-    .upd_valid       (segment_select[0]),
-    .upd_write       (bus_write),
-    .upd_mem         (bus_address[11:8]),
-    .upd_addr        (bus_address[7:0]),
-    .upd_wdata       (bus_data),
+    .upd_valid       (hi_select[0]),
+    .upd_write       (hi_write),
+    .upd_mem         (hi_address[11:8]),
+    .upd_addr        (hi_address[7:0]),
+    .upd_wdata       (hi_data),
     .upd_rvalid      (segment_rvalid[0]),
     .upd_rdata       (segment_rdata[0]),
     .out_valid       (dst_hop_valid),
@@ -184,11 +230,11 @@ module fib_lookup (
     .in_node         (dst_hop_node),
     .in_match_valid  (dst_hop_match_valid),
     .in_match        (dst_hop_match),
-    .upd_valid       (segment_select[1]),
-    .upd_write       (bus_write),
-    .upd_mem         (bus_address[11:8]),
-    .upd_addr        (bus_address[7:0]),
-    .upd_wdata       (bus_data),
+    .upd_valid       (lo_select[0]),
+    .upd_write       (lo_write),
+    .upd_mem         (lo_address[11:8]),
+    .upd_addr        (lo_address[7:0]),
+    .upd_wdata       (lo_data),
     .upd_rvalid      (segment_rvalid[1]),
     .upd_rdata       (segment_rdata[1]),
     .out_valid       (lookup_valid),
@@ -221,11 +267,11 @@ module fib_lookup (
     .in_node         (source_root),
     .in_match_valid  (1'b0),
     .in_match        (16'd0),
-    .upd_valid       (segment_select[2]),
-    .upd_write       (bus_write),
-    .upd_mem         (bus_address[11:8]),
-    .upd_addr        (bus_address[7:0]),
-    .upd_wdata       (bus_data),
+    .upd_valid       (hi_select[1]),
+    .upd_write       (hi_write),
+    .upd_mem         (hi_address[11:8]),
+    .upd_addr        (hi_address[7:0]),
+    .upd_wdata       (hi_data),
     .upd_rvalid      (segment_rvalid[2]),
     .upd_rdata       (segment_rdata[2]),
     .out_valid       (src_hop_valid),
@@ -253,11 +299,11 @@ module fib_lookup (
     .in_node         (src_hop_node),
     .in_match_valid  (src_hop_match_valid),
     .in_match        (src_hop_match),
-    .upd_valid       (segment_select[3]),
-    .upd_write       (bus_write),
-    .upd_mem         (bus_address[11:8]),
-    .upd_addr        (bus_address[7:0]),
-    .upd_wdata       (bus_data),
+    .upd_valid       (lo_select[1]),
+    .upd_write       (lo_write),
+    .upd_mem         (lo_address[11:8]),
+    .upd_addr        (lo_address[7:0]),
+    .upd_wdata       (lo_data),
     .upd_rvalid      (segment_rvalid[3]),
     .upd_rdata       (segment_rdata[3]),
     .out_valid       (src_end_valid),
@@ -288,6 +334,27 @@ module fib_lookup (
   // left reset with the block would take a slot from before the reset.
   assign table_reset_n = reset_n & partition_reset_n;
 
+  logic [1:0]  table_station_select;
+  logic        table_raw;
+  logic [11:0] table_address;
+  logic        table_write;
+  logic        table_second;
+  logic [63:0] table_data;
+
+  // Write bus station of the table stage
+  bus_station #(
+    .WIDTH (79)
+  ) u_table_station (
+    .clk            (clk),
+    .reset_n        (reset_n),
+    .test_enable    (test_enable),
+    .bus_load       (bus_load),
+    .bus_select     (table_select),
+    .bus_word       ({bus_raw, bus_address, bus_write, bus_second, bus_data}),
+    .station_select (table_station_select),
+    .station_word   ({table_raw, table_address, table_write, table_second, table_data})
+  );
+
   // Edges 39 to 41, block pointers, unique blocks and the next-hop index
   table_stage u_table_stage (
     .clk                 (clk),
@@ -301,12 +368,13 @@ module fib_lookup (
     .source_valid        (source_valid),
     .source_column       (source_index[6:0]),
     .operand_load        (slot_token),
-    .bus_unit            (bus_unit),
-    .bus_raw             (bus_raw),
-    .bus_address         (bus_address[11:0]),
-    .bus_write           (bus_write),
-    .bus_second          (bus_second),
-    .bus_data            (bus_data),
+    .row_select          (table_station_select[0]),
+    .block_select        (table_station_select[1]),
+    .bus_raw             (table_raw),
+    .bus_address         (table_address),
+    .bus_write           (table_write),
+    .bus_second          (table_second),
+    .bus_data            (table_data),
     .index_valid         (index_valid),
     .index_token         (index_token),
     .nexthop_index       (nexthop_index),
@@ -339,6 +407,27 @@ module fib_lookup (
     .res_record     (res_record)
   );
 
+  logic [3:0][63:0] segment_word;
+  logic [63:0]      row_word;
+  logic [63:0]      block_word;
+
+  // Read-back station ahead of the read-back multiplexer
+  // The segments' words are complete by edge s + 38 and the table stage's by s + 41,
+  // and the station copies them by s + 42, in time for reg_rdata at s + 43.
+  read_station u_read_station (
+    .clk            (clk),
+    .reset_n        (table_reset_n),
+    .test_enable    (test_enable),
+    .segment_rvalid (segment_rvalid),
+    .segment_rdata  (segment_rdata),
+    .table_load     (index_token),
+    .row_quarter    (row_quarter),
+    .block_read     (block_read),
+    .segment_word   (segment_word),
+    .row_word       (row_word),
+    .block_word     (block_word)
+  );
+
   // Register port, write bus, roots and status registers
   update_unit u_update_unit (
     .clk                 (clk),
@@ -361,11 +450,12 @@ module fib_lookup (
     .bus_write           (bus_write),
     .bus_second          (bus_second),
     .bus_data            (bus_data),
+    .bus_load            (bus_load),
     .segment_select      (segment_select),
-    .segment_rvalid      (segment_rvalid),
-    .segment_rdata       (segment_rdata),
-    .row_quarter         (row_quarter),
-    .block_read          (block_read),
+    .table_select        (table_select),
+    .segment_word        (segment_word),
+    .row_word            (row_word),
+    .block_word          (block_word),
     .map_record          (map_record),
     .corrected_error     (corrected_error),
     .uncorrectable_error (uncorrectable_error),

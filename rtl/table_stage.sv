@@ -12,7 +12,8 @@ module table_stage (
   input  logic        source_valid,
   input  logic [6:0]  source_column,
   input  logic        operand_load,
-  input  logic [2:0]  bus_unit,
+  input  logic        row_select,
+  input  logic        block_select,
   input  logic        bus_raw,
   input  logic [11:0] bus_address,
   input  logic        bus_write,
@@ -38,7 +39,8 @@ module table_stage (
   logic [63:0] operand_data;
 
   // Copy the write bus beside the memories as the token enters the pipeline
-  // The bus is held until the access completes, so the copy is stable long before the token arrives.
+  // The station ahead holds the access from edge s - 1 at the latest until the access
+  // completes, so the copy is stable long before the token arrives.
   clock_gate u_operand_gate (
     .clk         (clk),
     .enable      (operand_load),
@@ -47,8 +49,8 @@ module table_stage (
   );
 
   always_ff @(posedge operand_clk) begin
-    row_access <= (bus_unit == 3'd4);
-    block_access <= (bus_unit == 3'd5);
+    row_access <= row_select;
+    block_access <= block_select;
     raw_access <= bus_raw;
     operand_address <= bus_address;
     operand_write <= bus_write;

@@ -21,11 +21,12 @@ module update_unit (
   output logic                 bus_write,
   output logic                 bus_second,
   output logic [63:0]          bus_data,
+  output logic                 bus_load,
   output logic [3:0]           segment_select,
-  input  logic [3:0]           segment_rvalid,
-  input  logic [3:0][63:0]     segment_rdata,
-  input  logic [63:0]          row_quarter,
-  input  logic [63:0]          block_read,
+  output logic [1:0]           table_select,
+  input  logic [3:0][63:0]     segment_word,
+  input  logic [63:0]          row_word,
+  input  logic [63:0]          block_word,
   input  logic [33:0]          map_record,
   input  logic                 corrected_error,
   input  logic                 uncorrectable_error,
@@ -36,12 +37,12 @@ module update_unit (
 
   localparam logic [2:0] UNIT_ROW = 3'd4;
   localparam logic [2:0] UNIT_BLOCK = 3'd5;
-  localparam logic [2:0] UNIT_MAP = 3'd6;
   localparam logic [2:0] UNIT_REGISTER = 3'd7;
 
   typedef enum logic [2:0] {
     WAIT_LOW,
     READY,
+    LOAD,
     ISSUE,
     FLIGHT,
     DONE
@@ -68,10 +69,12 @@ module update_unit (
 
   logic start;
   logic first_half;
+  logic second_half;
   logic finish;
 
   assign start = (state == READY) & request_sample & port_open;
   assign first_half = (bus_unit == UNIT_ROW) & bus_write & ~bus_second;
+  assign second_half = (state == FLIGHT) & token_complete & first_half;
   assign finish = (state == FLIGHT) & token_complete & ~first_half;
 
   // Handshake and token sequence
@@ -87,13 +90,15 @@ module update_unit (
             state <= READY;
         READY:
           if (request_sample & port_open)
-            state <= ISSUE;
+            state <= LOAD;
+        LOAD:
+          state <= ISSUE;
         ISSUE:
           if (slot_token)
             state <= FLIGHT;
         FLIGHT:
-          if (token_complete & first_half)
-            state <= ISSUE;
+          if (second_half)
+            state <= LOAD;
           else if (token_complete)
             state <= DONE;
         DONE:
@@ -106,6 +111,9 @@ module update_unit (
   end
 
   // Ask for a slot until the request port shows the token
+  // The request waits in LOAD for one cycle after the bus loads at edge B, so the earliest slot
+  // edge s is B + 2. The stations copy the bus at B + 1 and the partitions' pin registers at
+  // B + 2, which leaves one edge to spare before the token enters a hi segment at s + 1.
   assign token_request = (state == ISSUE) & ~slot_token;
 
   // Acknowledge
@@ -118,9 +126,11 @@ module update_unit (
       reg_ack <= 1'b0;
   end
 
-  logic bus_clk;
+  logic       bus_clk;
+  logic [7:0] read_select;
 
   // Load the write bus at the start of an access
+  // The read selects are one-hot by unit and all clear for a write, which returns zero.
   clock_gate u_bus_gate (
     .clk         (clk),
     .enable      (start),
@@ -134,14 +144,19 @@ module update_unit (
     bus_address <= address_sample[11:0];
     bus_write <= write_sample;
     bus_data <= data_sample;
+    read_select <= write_sample ? 8'd0 : 8'b0000_0001 << address_sample[21:19];
   end
 
-  // Select the addressed segment
+  // Select the addressed segment or table memory
   always_ff @(posedge clk) begin
-    if (!reset_n)
+    if (!reset_n) begin
       segment_select <= '0;
-    else if (start)
+      table_select <= '0;
+    end
+    else if (start) begin
       segment_select <= (4'b0001 << address_sample[20:19]) & {4{~address_sample[21]}};
+      table_select <= {address_sample[21:19] == UNIT_BLOCK, address_sample[21:19] == UNIT_ROW};
+    end
   end
 
   // Mark the second half of a quarter write
@@ -150,8 +165,17 @@ module update_unit (
       bus_second <= 1'b0;
     else if (start)
       bus_second <= 1'b0;
-    else if ((state == FLIGHT) & token_complete & first_half)
+    else if (second_half)
       bus_second <= 1'b1;
+  end
+
+  // Have the stations copy the bus
+  // A register of its own drives the three station gates, so the state decode stays local.
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      bus_load <= 1'b0;
+    else
+      bus_load <= start | second_half;
   end
 
   logic       register_access;
@@ -242,23 +266,6 @@ module update_unit (
     end
   end
 
-  logic        segment_load;
-  logic        segment_clk;
-  logic [63:0] segment_read;
-
-  // Capture the segment read-back
-  assign segment_load = |(segment_rvalid & segment_select);
-
-  clock_gate u_segment_gate (
-    .clk         (clk),
-    .enable      (segment_load),
-    .test_enable (test_enable),
-    .gated_clk   (segment_clk)
-  );
-
-  always_ff @(posedge segment_clk)
-    segment_read <= segment_rdata[bus_unit[1:0]];
-
   logic [63:0] register_value;
 
   // Unit 7 registers
@@ -274,17 +281,16 @@ module update_unit (
     endcase
   end
 
-  logic [63:0] read_value;
+  logic [7:0][63:0] read_source;
+  logic [63:0]      read_value;
 
   // Select the read word by unit
+  assign read_source = {register_value, {30'd0, map_record}, block_word, row_word, segment_word};
+
   always_comb begin
-    case (bus_unit)
-      UNIT_ROW: read_value = row_quarter;
-      UNIT_BLOCK: read_value = block_read;
-      UNIT_MAP: read_value = {30'd0, map_record};
-      UNIT_REGISTER: read_value = register_value;
-      default: read_value = segment_read;
-    endcase
+    read_value = '0;
+    for (int unit = 0; unit < 8; unit++)
+      read_value = read_value | (read_source[unit] & {64{read_select[unit]}});
   end
 
   logic rdata_clk;
@@ -298,6 +304,6 @@ module update_unit (
   );
 
   always_ff @(posedge rdata_clk)
-    reg_rdata <= bus_write ? 64'd0 : read_value;
+    reg_rdata <= read_value;
 
 endmodule
