@@ -1,0 +1,70 @@
+# Forwarding lookup block
+
+FL := fib_lookup
+FL_BUILD := $(BUILD)/$(FL)
+
+# The partition's views once its flow has written them, else the planning abstract
+FL_VIEWS := $(sort $(wildcard $(BUILD)/trie_segment/views/trie_segment*.lef $(BUILD)/trie_segment/views/trie_segment*.lib))
+
+# Synthesis, with the partition as a black box of its RTL ports
+# This stage has its own script because the common one cannot keep a partition
+# out of a flat elaboration.
+fib_lookup_RTL := ../rtl/fib_pkg.sv ../rtl/fib_lookup.sv
+fib_lookup_MACRO_LIBS := $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram7_2048x39.lib \
+	$(LIB_DIR)/fakeram7_256x34.lib $(LIB_DIR)/fakeram_256x64.lib
+
+.PHONY: $(FL)-synth
+$(FL)-synth:
+	@mkdir -p $(FL_BUILD)/logs $(FL_BUILD)/reports
+	@$(STAGE) --name $@ --stamp $(FL_BUILD)/1_synth.stamp --log $(FL_BUILD)/logs/1_synth.log \
+	  --inputs $(FL)/synth.tcl common/cell_count.py $(wildcard ../rtl/*.sv) $(SYNTH_LIBS) $(fib_lookup_MACRO_LIBS) \
+	  --outputs $(FL_BUILD)/1_synth.v -- \
+	  env TMPDIR=/tmp CLOCK_PERIOD_PS=941 THREADS=$(THREADS) \
+	    RTL_FILES="$(fib_lookup_RTL)" RTL_LIBDIR=../rtl \
+	    SYNTH_LIBS="$(SYNTH_LIBS)" MACRO_LIBS="$(fib_lookup_MACRO_LIBS)" \
+	    DONT_USE="$(DONT_USE)" TIEHI_CELL_AND_PORT="$(TIEHI_CELL_AND_PORT)" \
+	    TIELO_CELL_AND_PORT="$(TIELO_CELL_AND_PORT)" MIN_BUF_CELL_AND_PORTS="$(MIN_BUF_CELL_AND_PORTS)" \
+	    SYNTH_NETLIST=$(FL_BUILD)/1_synth.v SYNTH_REPORT=$(FL_BUILD)/reports/synth_stat.txt \
+	  sh -c 'yosys -m slang -c $(FL)/synth.tcl && python3 common/cell_count.py $(FL_BUILD)/1_synth.v \
+	    | tee $(FL_BUILD)/reports/synth_cells.txt'
+
+FL_SCRIPTS := $(FL)/settings.tcl $(FL)/planning_abstract.py
+FL_SDC := ../constraints/fib_lookup.sdc ../constraints/fib_lookup_scan.sdc
+FL_ENV := env FLOW_HOME=$(FLOW_HOME) FIB_LOOKUP_BUILD=$(FL_BUILD)
+FL_OPENROAD := openroad -no_splash -no_init -exit -threads $(THREADS)
+
+.PHONY: $(FL)-floorplan $(FL)-place $(FL)-route $(FL)-check $(FL)-picture
+
+# Floorplan: partitions, memories, pins, taps and power grid
+$(FL)-floorplan: $(FL)-synth
+	@$(STAGE) --name $@ --stamp $(FL_BUILD)/2_floorplan.stamp --log $(FL_BUILD)/logs/2_floorplan.log \
+	  --inputs $(FL_SCRIPTS) $(FL)/floorplan.tcl $(FL)/place_pins.tcl $(FL)/pdn.tcl \
+	    $(FL_BUILD)/1_synth.v $(FL_VIEWS) \
+	  --outputs $(FL_BUILD)/2_floorplan.odb -- \
+	  $(FL_ENV) sh -c 'python3 $(FL)/planning_abstract.py $(FL_BUILD)/planning && \
+	    $(FL_OPENROAD) $(FL)/floorplan.tcl'
+
+# Placement with timing repair at both corners
+$(FL)-place: $(FL)-floorplan
+	@$(STAGE) --name $@ --stamp $(FL_BUILD)/4_place_detail.stamp --log $(FL_BUILD)/logs/4_place.log \
+	  --inputs $(FL_SCRIPTS) $(FL)/place.tcl $(FL)/report_timing.tcl $(FL_SDC) $(FL_BUILD)/2_floorplan.odb \
+	  --outputs $(FL_BUILD)/3_place_global.odb $(FL_BUILD)/4_place_detail.odb -- \
+	  $(FL_ENV) $(FL_OPENROAD) $(FL)/place.tcl
+
+# Global route and congestion map
+$(FL)-route: $(FL)-place
+	@$(STAGE) --name $@ --stamp $(FL_BUILD)/5_route_global.stamp --log $(FL_BUILD)/logs/5_route_global.log \
+	  --inputs $(FL_SCRIPTS) $(FL)/route_global.tcl $(FL_SDC) $(FL_BUILD)/4_place_detail.odb \
+	  --outputs $(FL_BUILD)/5_route_global.odb -- \
+	  $(FL_ENV) $(FL_OPENROAD) $(FL)/route_global.tcl
+
+# Floorplan and placement checks on the placed block
+$(FL)-check: $(FL)-place
+	$(FL_ENV) openroad -no_splash -python -exit $(FL)/check_block.py $(FL_BUILD)/4_place_detail.odb
+
+ci: $(FL)-check
+
+# Layout and congestion pictures for the run records
+$(FL)-picture: $(FL)-route
+	$(FL_ENV) PICTURE_DIR=../runs/fib_lookup QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -no_init -gui -threads 1 $(FL)/picture.tcl

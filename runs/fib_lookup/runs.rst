@@ -1,0 +1,145 @@
+Block runs
+==========
+
+Every run below is ``make -C flow fib_lookup-route`` or a stage of it, with ideal clocks,
+5% derates and 28 ps setup uncertainty. Setup is at the slow corner and hold at the fast
+corner. The flow's constraints leave ``scan_en`` and ``test_mode`` free, so the setup
+figures count the test inputs at the functional clock. The functional column holds both
+low, as the ``func`` mode does. Partition timing comes from the planning abstract in runs
+1 to 3 and from the partition's placed abstract after that, and memory timing from the
+kit's typical views, so every figure here is an estimate. No run has reached detailed
+routing, and no DRC count exists yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Stage
+     - Setup WNS (ps)
+     - Functional WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - Cells
+     - Record
+   * - 1
+     - First floorplan, 5.4 um gaps
+     - Detailed placement
+     - Not reached
+     -
+     -
+     -
+     -
+     -
+     - Block floorplan
+   * - 2
+     - Gaps below two row halos, partition synthesized as a black box
+     - Placement
+     - +2.1
+     - +3.1
+     - 0
+     - +9.9
+     -
+     - 10,720
+     - Block synthesis
+   * - 2
+     -
+     - Global route
+     - -2,693
+     -
+     -
+     - +7.1
+     - 594
+     -
+     - Spine congestion
+   * - 3
+     - Soft blockage over the spine
+     - Placement
+     - -119.0
+     - -113.1
+     - -2,996
+     - +9.5
+     -
+     - 11,479
+     - Spine congestion
+   * - 3
+     -
+     - Global route
+     - -242.6
+     -
+     -
+     - +7.6
+     - 0
+     -
+     - Spine congestion
+   * - 4
+     - Partition abstract, pins packed south with ``clk`` at the spine, SLVT in timing repair
+     - Placement
+     - -58.6
+     - +13.8
+     - -214.5
+     - +9.3
+     -
+     - 11,362
+     - Block placement
+   * - 4
+     -
+     - Global route
+     - -155.9
+     -
+     -
+     - +9.1
+     - 0
+     -
+     - Block placement
+   * - 5
+     - M1 to M6 obstructions over the partitions
+     - Global route
+     - -702.3
+     - -702.3
+     -
+     - +9.1
+     - 0
+     -
+     - Block placement
+   * - 6
+     - Design and setup repair on the routed parasitics
+     - Global route
+     - Stopped (GRT-0232)
+     -
+     -
+     -
+     -
+     -
+     - Block placement
+   * - 7
+     - Design repair only on the routed parasitics
+     - Global route
+     - -485.6
+     - -485.6
+     -
+     - +9.5
+     - 0
+     - 11,724
+     - Block placement
+   * - 8
+     - RTL with write bus and read-back stations
+     - Placement
+     - -66.5
+     - -21.8
+     - -281.2
+     - +9.8
+     -
+     - 12,593
+     - Block placement
+   * - 8
+     -
+     - Global route
+     - -778.2
+     -
+     -
+     -
+     - 1,305
+     -
+     - Block placement
