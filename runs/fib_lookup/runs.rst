@@ -143,3 +143,13 @@ routing, and no DRC count exists yet.
      - 1,305
      -
      - Block placement
+   * - 9
+     - Flow-mode input delay of ``scan_en`` and ``test_mode`` at 10% of the period
+     - Placement
+     - -30.1
+     - -30.1
+     - -30.1
+     - +9.1
+     -
+     - 12,667
+     - Test input delay
