@@ -9,6 +9,9 @@ now part of the specification or the interface specification. Findings DR-1 to D
 the first reading and R2-1 to R2-4 from a second reading of the fixed architecture.
 
 A name such as ``+test=rows`` is a run of the block's testbench, selected by that plusarg.
+The status of the bench runs is that of sign-off's bench check at commit 6703b9a, recorded with
+coverage and mutants in the run records (function runs). Block and partition runs are numbered
+as in their run tables.
 ``bench-levels6`` is the make target that builds and runs the testbench at ``LEVELS`` = 6. The
 four-state reset simulation is the short Icarus run in which no control output may be unknown
 after reset.
@@ -32,7 +35,7 @@ after reset.
      - An access completes when its own token leaves the last stage, 43 cycles after its slot.
        Only then does ``reg_ack`` rise and the write bus change.
      - ``+test=registers``, ``+test=race``
-     - Not yet run
+     - Passes (bench runs at commit 6703b9a)
    * - DR-2
      - With a held ``reg_req`` and a one-cycle ``reg_ack``, the block samples the old request
        again in the cycle after the acknowledge. The access is performed twice, and every later
@@ -41,7 +44,7 @@ after reset.
      - A four-phase handshake. No access starts until ``reg_req`` has been sampled low after the
        previous acknowledge.
      - ``+test=registers``, with a host that registers ``reg_ack``
-     - Not yet run
+     - Passes (bench runs at commit 6703b9a)
    * - DR-3
      - With the key split fixed at bits 63:32 and 31:0, six levels examine bits 63:40 and 31:8.
        Bits 39:32 are never looked at, and 2001:db9:12::1 matches 2001:db8:12::/48.
@@ -49,7 +52,7 @@ after reset.
      - The hi segment takes bits 63 down to 64 - 4\ *L* and the lo segment the next 4\ *L* bits,
        both left-justified. The latency is 11 + 4\ *L*, and the lo key ring depth follows it.
      - ``bench-levels6``, with prefixes that differ only in bits 39:32
-     - Not yet run
+     - Passes, latency 35 at six levels
    * - DR-4
      - ASAP7 scan flip-flops have no reset pin, and the valid bit was kept in the gated tag ring.
        A reset in mid-traffic cleared one ring row, so ``res_valid`` pulsed with stale tags for
@@ -61,7 +64,7 @@ after reset.
        enable, and level registers are enabled by valid or token.
      - ``+test=reset_traffic``, ``+test=registers`` (node read while lookups stream), four-state
        reset simulation
-     - Not yet run
+     - Passes, bench and four-state simulation
    * - DR-5
      - The floorplan made the block 38 + 392 + 90 = 520 um wide and about 205 um high, 2.5:1
        against about 2:1. The memories
@@ -70,7 +73,7 @@ after reset.
      - The block's own logic moves into a band about 45 um high along the south edge, which
        gives about 460 x 220 to 230 um. The band also carries the long buses (DR-10).
      - First block floorplan, with the aspect-ratio and channel check
-     - Not yet run
+     - Done, 450.036 x 224.910 um (2.001:1), check passes (block run 9)
    * - DR-6
      - The kit's memory views draw 2.99 mW each whatever the enable, and sign-off added the
        specified memory figures on top, so nine 256x64 drew 45 mW in one partition. The block's
@@ -81,7 +84,7 @@ after reset.
        modelled as 16 um pad areas with each rail's bumps 50 um apart, M8 and M9 are widened
        over the memory rows, and the split is 0.5% in the partition and 2.5% in the block.
      - Sign-off power and ir at both levels
-     - Not yet run
+     - Partition run: 28.2 mW, drop 0.585% and 0.597% over its 0.5% share (open). Block not run
    * - DR-7
      - Only a whole cell of a row could be empty, and every byte of a block was a next-hop
        index. Row R has default 3, column 9 is empty and column 10 holds 7 in the same block, so
@@ -90,7 +93,7 @@ after reset.
      - A next-hop value of 0 inside a block marks an empty cell and gives the row's default.
        Map entry 0 stays the punt record.
      - ``+test=rows`` (default change on a row with a partly empty block)
-     - Not yet run
+     - Passes
    * - DR-8
      - Every lookup slot read the 256x256 and 2048x39 memories, even with no destination match,
        a direct next hop, no source match or an empty cell. An unwritten or unknown row decodes
@@ -100,7 +103,7 @@ after reset.
      - Memory enables follow use, and the qualifier travels with the slot to edge 41. Only words
        that were read are counted, the counters saturate, and the case order is specified.
      - ``+test=ecc`` (planted errors, random memory contents), ``+test=cases``
-     - Not yet run
+     - Passes
    * - DR-9
      - Quarters were staged and the row was written when quarter 3 arrived. A change of only the
        default next hop of row 7 writes quarters 0 to 2 left over from row 300.
@@ -108,7 +111,7 @@ after reset.
      - A quarter write is a read-modify-write in two idle slots, so any quarter can be written
        alone.
      - ``+test=rows``, ``+test=reset_traffic`` (reset between the two slots)
-     - Not yet run
+     - Passes
    * - DR-10
      - The busiest cut of the spine is where the hi and lo columns meet. With the long buses in
        the spine, about 300 signals (write bus, read-back, lo key halves, hops and control pins)
@@ -117,7 +120,7 @@ after reset.
      - The long buses run in the south band and reach the spine over the lower partitions on
        M7. The spine carries only the hops and the pin connections, 72 signals at that cut.
      - Block global route, with the congestion map
-     - Not yet run
+     - At placement the spine cut used 322 of 503 usable tracks (block run 4). The station RTL overflows at global route (block run 8, open)
    * - DR-11
      - The partition was sized for 22,000 cells, while a bottom-up count gives 5,000 to 8,000.
        At 8,000 cells a 190 x 95 um partition would be about 40% utilized.
@@ -125,7 +128,7 @@ after reset.
      - The outline is derived from the cell count of the first synthesis, about 170 x 80 um at
        8,000 cells, with the memories in MY and R0 pairs whose pins face a common channel.
      - First synthesis cell count, with the utilization check
-     - Not yet run
+     - Done, 4,942 cells, 168.048 x 83.160 um, 53.0% placed
    * - R2-1
      - Reset arrives while ``reg_ack`` is high for write A and ``reg_req`` is still high. The
        host has taken the acknowledge and moves on to write B, but the block, cleared by reset,
@@ -136,7 +139,7 @@ after reset.
        until edge *R* + 2, and issues again every access that was not acknowledged. After reset
        the block waits to sample ``reg_req`` low before it starts an access.
      - ``+test=reset_handshake``
-     - Not yet run
+     - Passes
    * - R2-2
      - It was not stated whether reset keeps the root addresses. If reset cleared them, every
        lookup after a reset in mid-traffic would start at address 0 of a trie rooted elsewhere
@@ -145,7 +148,7 @@ after reset.
      - Reset keeps both root addresses, as it keeps the memory contents. Software writes them
        after power-up.
      - ``+test=reset_traffic``, with nonzero roots
-     - Not yet run
+     - Passes
    * - R2-3
      - With the sixteen cells packed from bit 0, cell 5 sat in bits 71:60 across a quarter
        boundary. Changing its block pointer took two quarter writes, and a lookup between them
@@ -154,7 +157,7 @@ after reset.
      - Each quarter holds four whole cells, and the default next hop sits in quarter 0, bits
        55:48.
      - ``+test=rows``
-     - Not yet run
+     - Passes
    * - R2-4
      - The IR split assumed a partition fed along all of its M6 pins. That leaves out the drop
        along the partition's M6 straps between the block's M7 straps, which neither level's
@@ -163,4 +166,4 @@ after reset.
      - The partition is analysed with supply sources only where the block's M7 straps cross
        its M6 straps, at the block grid's fixed M7 pitch of 10.8 um per rail.
      - Sign-off ir at both levels
-     - Not yet run
+     - Partition run with sources at the M7 crossings: 0.585% and 0.597% (open). Block not run
