@@ -596,19 +596,19 @@ input and output delay to 60% of the period (565 ps), and the clock uncertainty 
    * - Lookup in
      - ``in_valid``, ``in_token``, ``in_key``, ``in_node_valid``, ``in_node``,
        ``in_match_valid``, ``in_match``
-     - Request register and root registers (hi), hi partner's outputs and lo key ring (lo)
+     - Request register and root registers (hi), hi partner's outputs and the lo key register (lo)
      - 376
      - 188
      - 376
    * - Write bus
      - ``upd_valid``, ``upd_write``, ``upd_mem``, ``upd_addr``, ``upd_wdata``
-     - Update unit, south band
+     - Write bus station of the column, south band
      - 376
      - 188
      - 376
    * - Read-back
      - ``upd_rvalid``, ``upd_rdata``
-     - Update unit, south band
+     - Read-back station, south band
      - 376
      - 188
      - 376
@@ -624,6 +624,44 @@ The write bus is held steady for the whole of an access, but it is timed as a si
 like the other groups, so it needs no exception. After the first flat timing run with extracted
 parasitics, the budget is revised once, from each group's worst flat slack over the four
 instances.
+
+The first flat run (``tests/flat_timing/run.sh``) timed the placed block of block run 9 with
+the routed partition netlist and its SPEF in all four places, with ideal clocks and no block
+parasitics, so its figures are estimates that the routed block will replace. Its worst slack
+for each port group, over both modes, was:
+
+.. list-table:: First flat slack by port group, SS setup and FF hold (ps)
+   :header-rows: 1
+
+   * - Port group
+     - ``u_dst_hi``
+     - ``u_dst_lo``
+     - ``u_src_hi``
+     - ``u_src_lo``
+   * - Lookup in
+     - 602 / 79
+     - 559 / 81
+     - 602 / 79
+     - 559 / 81
+   * - Write bus
+     - 602 / 82
+     - 615 / 81
+     - 602 / 82
+     - 615 / 81
+   * - Read-back
+     - 729 / 16
+     - 732 / 16
+     - 729 / 16
+     - 688 / 16
+   * - Lookup out
+     - 559 / 81
+     - 563 / 6
+     - 559 / 81
+     - 771 / 21
+
+Every group has slack at both corners. The block's own worst hold slack in that run was
+-22.2 ps at FF, on the write bus into the next-hop map's data pins, which hold repair at the
+block's clock tree stage must cover.
 
 Power
 -----
