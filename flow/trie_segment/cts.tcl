@@ -42,8 +42,11 @@ set_dont_use $::env(SLVT_CELLS)
 detailed_placement -max_displacement $displacement
 estimate_parasitics -placement
 
-# Repair hold with a margin for flat timing at the block and for routing
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+# Repair hold with a margin for flat timing at the block and for routing. Twice the
+# default share of buffers is allowed, because at this margin nearly every scan link
+# needs one and the default cap (RSZ-0060) stops repair short.
+repair_timing -hold -hold_margin $::env(POST_CTS_HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
+    -max_buffer_percent 40
 detailed_placement -max_displacement $displacement
 optimize_mirroring
 check_placement -verbose

@@ -80,8 +80,10 @@ $(SEGMENT)-check: $(SEGMENT)-place
 	  > $(SEGMENT_BUILD)/logs/check_chains.log 2>&1; status=$$?; \
 	  grep -v "ORD-0039\|swig/python" $(SEGMENT_BUILD)/logs/check_chains.log; exit $$status
 
-# Settings of the clock tree, routing and fill
-SEGMENT_CTS := CLOCK_ROOT_BUFFER=BUFx12_ASAP7_75t_L \
+# Settings of the clock tree, routing and fill. Hold repair on the propagated tree keeps
+# 35 ps because extraction takes about 22 ps of hold from the global-route estimate, and
+# flat timing at the block takes another 4 to 6 ps.
+SEGMENT_CTS := POST_CTS_HOLD_MARGIN=35 CLOCK_ROOT_BUFFER=BUFx12_ASAP7_75t_L \
 	CLOCK_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" CLOCK_WIRE_LAYER=M5 \
 	DATA_PORTS="in_* upd_* out_* rst_n"
 SEGMENT_ROUTE := ROUTING_ADJUSTMENT=0.25 \

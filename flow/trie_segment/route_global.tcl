@@ -29,7 +29,9 @@ report_corner_slacks
 # Repair what the routes broke, then legalize and route the changes
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+# Allow the same share of hold buffers as after the tree
+repair_timing -hold -hold_margin $::env(POST_CTS_HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN) \
+    -max_buffer_percent 40
 detailed_placement -max_displacement {500 200}
 check_placement -verbose
 global_route -start_incremental

@@ -1,13 +1,13 @@
 Trie segment runs
 =================
 
-Run 7 is what ``make -C flow trie_segment-gds`` gives with the current flow, at 4 threads, and
-it is the layout that was signed off. Timing up to run 4 is read at the end of
-``trie_segment-place`` with ideal clocks, from run 6 at the last stage reached with the
-propagated tree, and for run 7 from sign-off. Every figure includes 5% OCV and 28 ps setup and
-8 ps hold uncertainty. Setup is the slow corner (SS) and hold is the fast corner (FF). The
-memories have a typical view only, so every memory arc is an estimate. Cells and cell area
-leave out taps, endcaps and fill. DRC is the router's violation count.
+Run 8 is what ``make -C flow trie_segment-gds`` gives with the current flow, at 4 threads. Run 7
+passed every sign-off check but the static drop, and run 8 passed the layout and timing groups.
+Timing up to run 4 is read at the end of ``trie_segment-place`` with ideal clocks, from run 6
+at the last stage reached with the propagated tree, and from run 7 on from sign-off. Every
+figure includes 5% OCV and 28 ps setup and 8 ps hold uncertainty. Setup is the slow corner
+(SS) and hold is the fast corner (FF). The memories have a typical view only, so every memory
+arc is an estimate. Cells and cell area leave out taps, endcaps and fill. DRC is the router's violation count.
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +92,14 @@ leave out taps, endcaps and fill. DRC is the router's violation count.
      - 1,101
      - 8,809
      - `Routed partition <routed_partition.rst>`_
+   * - 8
+     - Layout and timing groups of sign-off passed (M5 straps 0.312 um, M6 straps half a pitch
+       north, 35 ps hold margin after the tree)
+     - +50.1
+     - 0
+     - +27.1
+     - 0
+     - 0
+     - 1,213
+     - 10,345
+     - `Channel drop and hold margin <channel_drop.rst>`_
