@@ -84,7 +84,7 @@ after reset.
        modelled as 16 um pad areas with each rail's bumps 50 um apart, M8 and M9 are widened
        over the memory rows, and the split is 0.5% in the partition and 2.5% in the block.
      - Sign-off power and ir at both levels
-     - Partition run: 28.2 mW, drop 0.585% and 0.597% over its 0.5% share (open). Block not run
+     - Partition run 8: 28.3 mW, drop 0.256% (VDD) and 0.404% (VSS) within its 0.5% share. Block not run
    * - DR-7
      - Only a whole cell of a row could be empty, and every byte of a block was a next-hop
        index. Row R has default 3, column 9 is empty and column 10 holds 7 in the same block, so
@@ -166,4 +166,4 @@ after reset.
      - The partition is analysed with supply sources only where the block's M7 straps cross
        its M6 straps, at the block grid's fixed M7 pitch of 10.8 um per rail.
      - Sign-off ir at both levels
-     - Partition run with sources at the M7 crossings: 0.585% and 0.597% (open). Block not run
+     - Partition run 8 with sources at the M7 crossings: 0.256% and 0.404%, within 0.5%. Block not run

@@ -1,0 +1,97 @@
+Runs
+====
+
+Each level keeps its own table and records: ``trie_segment/runs.rst`` and
+``fib_lookup/runs.rst``. The table below gathers the runs that decided something at both
+levels. Timing is setup WNS at SS and hold WNS at FF, in ps. Routed partition figures are
+sign-off's, with extracted parasitics. Placed figures use ideal clocks and estimated
+parasitics, and every memory arc rests on the kit's typical-only memory views, so those are
+estimates. Area is standard-cell area without taps, fill and memories, where the run recorded it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2) or cells
+   * - trie_segment 1
+     - Synthesis
+     -
+     -
+     -
+     -
+     -
+     - 682 (4,942 cells)
+   * - trie_segment 4
+     - Detailed placement, no scan
+     - +120.4
+     - 0
+     - +20.0
+     - 0 (trial global route)
+     -
+     - 806
+   * - trie_segment 5
+     - Detailed placement with two scan chains
+     - +16.0
+     - 0
+     - +19.9
+     -
+     -
+     - 915
+   * - trie_segment 7
+     - Routed, GDS, full sign-off (fails IR drop only)
+     - +78.8
+     - 0
+     - +0.2
+     - 0
+     - 0
+     - 1,101
+   * - trie_segment 8
+     - Routed, GDS, sign-off layout and timing groups pass
+     - +50.1
+     - 0
+     - +27.1
+     - 0
+     - 0
+     - 1,213
+   * - fib_lookup 3
+     - Global route, spine under a soft blockage
+     - -242.6
+     -
+     - +7.6
+     - 0
+     -
+     - 11,479 cells
+   * - fib_lookup 7
+     - Global route, partitions obstructed on M1 to M6
+     - -485.6
+     - -485.6
+     - +9.5
+     - 0
+     -
+     - 11,724 cells
+   * - fib_lookup 8
+     - Global route, station RTL
+     - -778.2
+     -
+     -
+     - 1,305
+     -
+     - 12,593 cells
+   * - fib_lookup 9
+     - Detailed placement, station RTL, flow-mode test inputs at 10%
+     - -30.1
+     - -30.1
+     - +9.1
+     -
+     -
+     - 12,667 cells
+
+Other records: ``function/bench_and_mutants.rst`` (bench, coverage and mutants at both
+levels) and ``flat_timing/first_flat.rst`` (the first flat timing of the block with four
+partition instances).
