@@ -59,6 +59,14 @@ estimates. Area is standard-cell area without taps, fill and memories, where the
      - 0
      - 0
      - 1,213
+   * - trie_segment 9
+     - Full sign-off of run 8's layout, SIGNOFF PASS
+     - +50.1
+     - 0
+     - +27.1
+     - 0
+     - 0
+     - 1,213
    * - fib_lookup 3
      - Global route, spine under a soft blockage
      - -242.6

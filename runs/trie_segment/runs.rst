@@ -103,3 +103,13 @@ arc is an estimate. Cells and cell area leave out taps, endcaps and fill. DRC is
      - 1,213
      - 10,345
      - `Channel drop and hold margin <channel_drop.rst>`_
+   * - 9
+     - Full sign-off of run 8's layout: SIGNOFF PASS, figures recorded
+     - +50.1
+     - 0
+     - +27.1
+     - 0
+     - 0
+     - 1,213
+     - 10,345
+     - `Partition sign-off <signoff_pass.rst>`_

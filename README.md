@@ -20,12 +20,12 @@ clocks, estimated parasitics and the memories' typical-only views, so it is an e
 |---|---|---|---|
 | Latency, request port to result port | at most 49 cycles | 43 (35 at six levels) | runs/function/bench_and_mutants.rst; `make bench-levels6` |
 | Throughput | 15 lookups in 16 cycles | 15.000 | runs/function/bench_and_mutants.rst |
-| Partition setup at SS, 1.0625 GHz, 5% OCV, 28 ps | slack at least 0 | +50.1 ps (routed, sign-off timing) | trie_segment run 8 |
-| Partition hold at FF, 8 ps | slack at least 0 | +27.1 ps (routed, sign-off timing) | trie_segment run 8 |
+| Partition setup at SS, 1.0625 GHz, 5% OCV, 28 ps | slack at least 0 | +50.1 ps (routed, signed off) | trie_segment run 9 |
+| Partition hold at FF, 8 ps | slack at least 0 | +27.1 ps (routed, signed off) | trie_segment run 9 |
 | Block setup at SS, placed | within 47 ps of the period (milestone target) | -30.1 ps | fib_lookup run 9 |
 | Block hold at FF, placed | slack at least 0 | +9.1 ps | fib_lookup run 9 |
 | Block setup at global route | slack at least 0 | -778 ps, 1,305 overflows | fib_lookup run 8 |
-| Static IR drop, partition share | at most 0.5% | 0.256% VDD, 0.404% VSS | trie_segment run 8 |
+| Static IR drop, partition share | at most 0.5% | 0.256% VDD, 0.404% VSS | trie_segment run 9 |
 | Static IR drop, block share | at most 2.5% | not run | |
 | SLVT share | at most 32% of cells | partition 0% (placed), block 1.0% | trie_segment run 5; fib_lookup run 9 |
 | Partition utilization | 53% | 53.0% placed without scan, 53.8% with scan, 56.6% routed | trie_segment runs 4, 5 and 8 |
@@ -39,7 +39,9 @@ clocks, estimated parasitics and the memories' typical-only views, so it is an e
 
 ## Closed and open
 
-Nothing is signed off yet: no level has given SIGNOFF PASS.
+The partition `trie_segment` is signed off: `signoff run signoff/trie_segment.toml` gave
+SIGNOFF PASS on commit 37433fd (runs/trie_segment/signoff_pass.rst). The block `fib_lookup`
+is not signed off.
 
 Closed:
 
@@ -50,17 +52,16 @@ Closed:
   coverage and mutants at both levels.
 * Constraints for `func` and `shift` at both levels, with scan ports in a second SDC.
 * The partition from RTL to GDS and hand-off views (LEF, Liberty at three corners, netlist,
-  SPEF, SDC), with scan swapped in and two chains stitched by placement. Sign-off's layout and
-  timing groups pass on the current layout (run 8). The full sign-off of the earlier layout
-  (run 7) passed every check but the IR drop, which run 8 fixed.
+  SPEF, SDC), with scan swapped in and two chains stitched by placement, signed off with its
+  figures in runs/signoff.csv (run 9).
 * The block through placement on its designed floorplan, with its checks.
 * Own checks: scan shift through every chain (tests/scan), the four-state reset simulation
   (tests/xcheck) and the flat timing script (tests/flat_timing).
 
 Open:
 
-* The partition's full sign-off on the run 8 layout, with its record row in runs/signoff.csv.
-  The routed utilization (56.6%) is outside the placed-design check's 53% +/- 2 window.
+* The partition's routed utilization (56.6%) is outside the project's placed-design check
+  window of 53% +/- 2, which that check applies to the placed database only.
 * Block global route: the station RTL overflows (1,305) and misses setup by 778 ps, because the
   placer does not put the write bus and read-back stations next to their consumers. The block
   has no clock tree, routing, GDS or sign-off run yet, and its scan chains are not stitched in
