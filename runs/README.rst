@@ -100,6 +100,10 @@ estimates. Area is standard-cell area without taps, fill and memories, where the
      -
      - 12,667 cells
 
+Block run 10 (stations moved into boxes in the band after global placement) placed at
+-72.6 ps and its global route was stopped unfinished after 29 minutes; the change was
+reverted (``fib_lookup/station_fences.rst``).
+
 Other records: ``function/bench_and_mutants.rst`` (bench, coverage and mutants at both
 levels) and ``flat_timing/first_flat.rst`` (the first flat timing of the block with four
 partition instances).

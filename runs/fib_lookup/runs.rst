@@ -153,3 +153,23 @@ routing, and no DRC count exists yet.
      -
      - 12,667
      - Test input delay
+   * - 10
+     - Stations moved into fences in the band
+     - Placement
+     - -72.6
+     - -72.6
+     - -240.4
+     - +9.1
+     -
+     - 15,202
+     - Station fences
+   * - 10
+     -
+     - Global route
+     - Stopped after 29 min
+     -
+     -
+     -
+     -
+     -
+     - Station fences

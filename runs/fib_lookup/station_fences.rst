@@ -2,16 +2,16 @@ Station fences
 ==============
 
 At global route on the station RTL (run 8), the write bus and key nets crossed the partitions
-in every direction and overflowed M6 1,305 times. The placer had put the stations wherever their
-fan-in pulled them. ``u_hi_station`` sat in the pin column, while ``u_lo_station`` and
-``u_read_station`` were spread from x = 155 um to x = 401 um. Because a partition can be crossed
+in every direction and overflowed M6 1,305 times. The placer puts the stations wherever their fan-in
+pulls them. In the run 9 placement ``u_hi_station`` sat in the pin column, while most cells of
+``u_lo_station`` and ``u_read_station`` were spread from x = 155 um to x = 401 um. Because a partition can be crossed
 only on M7, every such net had to detour.
 
 Fix
 ---
 
-``place.tcl`` now gives each station a fence in the band, derived from the partitions and
-memories in the database. The station cells are found by instance-name pattern.
+For this run, ``place.tcl`` gave each station a fence in the band, derived from the partitions
+and memories in the database. The station cells were found by instance-name pattern.
 
 .. list-table::
    :header-rows: 1
@@ -45,10 +45,10 @@ The placer's own regions could not be used. With a region defined, global placem
 every fixed cell of the core against it (3,653 um\ :sup:`2` against a 517 um\ :sup:`2` box) and
 diverged (GPL-0304). A second global placement with the moved stations held fixed also diverged
 (GPL-0305), and legalization with region groups crashed in its padding check. The stations are
-therefore moved after global placement. Each group is scaled from its placed extent into its
-box, which keeps the cells in their order, and legalization then places them from there. The
-stage stops if any station cell ends more than 5 um outside its box after timing repair. That
-check failed as intended when it was run on the unplaced floorplan database (1,874 cells
+therefore moved after global placement. Each group was scaled from its placed extent into its
+box, which keeps the cells in their order, and legalization placed them from there. The stage
+stopped if any station cell ended more than 5 um outside its box after timing repair. No cell
+did, and the same check failed as intended on the unplaced floorplan database (1,874 cells
 outside).
 
 Results
@@ -77,10 +77,10 @@ Results
      - 2.7%
    * - Global route overflow
      - 1,305 (run 8)
-     - ROUTE_OVERFLOW
+     - Not finished
    * - Setup WNS at global route, before repair (ps)
      - -778.2 (run 8)
-     - ROUTE_WNS
+     - Not finished
 
 Run 8 is the last global route and used the same RTL with half the period as the test input
 delay. Run 9 is the placement with 10% of the period.
@@ -96,13 +96,21 @@ buffers in 1,150 nets, and the worst placed paths now run from the read station 
     u_update_unit.reg_rdata[33]$_DFF_P_/D (DFFHQNx1_ASAP7_75t_L)               928.0
                                                                                -72.6 slack (VIOLATED)
 
-ROUTE_PATHS
+Global route on this placement did not finish. Its congestion iterations were still running
+after 29 minutes, against 10.7 minutes for run 8, and the run was stopped at the 15th of
+30 extra iterations. The router entered those iterations, so the first pass left overflow. No overflow figure,
+routed slack or failing path at global route exists for the fences yet, so it is not known
+whether they cure the overflow.
 
 Open points
 -----------
 
+The fences made placement worse and gave no global route result, so they were taken out of
+the flow again. ``place.tcl`` is back at the script of run 9.
+
 The read-back multiplexer and the update unit need to be placed with the stations, either by a
 second global placement that converges or by fences of their own. The partition views were
 rewritten during this run. Placement on the new views, with the same fences, gave -143.6 ps
-(TNS -202.9 ps), +9.6 ps hold and 15,184 cells, and all block checks passed on it. Global route
-was not run on those views.
+(TNS -202.9 ps), +9.6 ps hold and 15,184 cells. The script of run 9 gave -14.1 ps, +9.6 ps
+hold and 12,674 cells on the same views, and the six block checks pass on that database. Global
+route was not run on those views.

@@ -63,7 +63,9 @@ Open:
 * The partition's routed utilization (56.6%) is outside the project's placed-design check
   window of 53% +/- 2, which that check applies to the placed database only.
 * Block global route: the station RTL overflows (1,305) and misses setup by 778 ps, because the
-  placer does not put the write bus and read-back stations next to their consumers. The block
+  placer does not put the write bus and read-back stations next to their consumers. Moving the
+  stations into boxes in the band after global placement (run 10, reverted) made placement
+  worse (-72.6 ps), since the read-back select and the update unit stayed where they were. The block
   has no clock tree, routing, GDS or sign-off run yet, and its scan chains are not stitched in
   the flow (the scripts exist and pass on a placed block).
 * Flat timing on routed netlists and SPEF, the partition rebudget, and the budget table's
