@@ -800,7 +800,7 @@ module fib_lookup_tb;
     end
   end
 
-  // Wait helpers for the script
+  // Wait routines for the script
   task automatic wait_edges(int count);
     repeat (count) @(posedge clk);
   endtask

@@ -22,7 +22,7 @@ clocks, estimated parasitics and the memories' typical-only views, so it is an e
 | Throughput | 15 lookups in 16 cycles | 15.000 | runs/function/bench_and_mutants.rst |
 | Partition setup at SS, 1.0625 GHz, 5% OCV, 28 ps | slack at least 0 | +50.1 ps (routed, signed off) | trie_segment run 9 |
 | Partition hold at FF, 8 ps | slack at least 0 | +27.1 ps (routed, signed off) | trie_segment run 9 |
-| Block setup at SS, placed | within 47 ps of the period (milestone target) | -30.1 ps | fib_lookup run 9 |
+| Block setup at SS, placed | worst slack no worse than -47 ps (placement target) | -30.1 ps | fib_lookup run 9 |
 | Block hold at FF, placed | slack at least 0 | +9.1 ps | fib_lookup run 9 |
 | Block setup at global route | slack at least 0 | -778 ps, 1,305 overflows | fib_lookup run 8 |
 | Static IR drop, partition share | at most 0.5% | 0.256% VDD, 0.404% VSS | trie_segment run 9 |
