@@ -337,7 +337,7 @@ class Run:
               f"{len(expect_lines)} expected records, {len(self.versions)} table versions")
 
 
-# Helpers that pick words of the loaded tables
+# Pick words of the loaded tables
 def lookups_using(fib, pairs, predicate):
     return [(dst, src) for dst, src in pairs if predicate(fib.trace(dst, src))]
 
