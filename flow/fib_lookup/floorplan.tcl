@@ -157,5 +157,5 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
   -halo_width_x 2 -halo_width_y 2
 source $flow_dir/pdn.tcl
 
-write_db $build_dir/2_floorplan.odb
-puts "floorplan: wrote $build_dir/2_floorplan.odb"
+write_db $build_dir/2_1_floorplan.odb
+puts "floorplan: wrote $build_dir/2_1_floorplan.odb"

@@ -33,22 +33,41 @@ FL_SDC := ../constraints/fib_lookup.sdc ../constraints/fib_lookup_scan.sdc
 FL_ENV := env FLOW_HOME=$(FLOW_HOME) FIB_LOOKUP_BUILD=$(FL_BUILD)
 FL_OPENROAD := openroad -no_splash -no_init -exit -threads $(THREADS)
 
-.PHONY: $(FL)-floorplan $(FL)-place $(FL)-route $(FL)-check $(FL)-picture
+.PHONY: $(FL)-floorplan $(FL)-place-global $(FL)-scan $(FL)-place $(FL)-route $(FL)-check $(FL)-picture
 
 # Floorplan: partitions, memories, pins, taps and power grid
 $(FL)-floorplan: $(FL)-synth
 	@$(STAGE) --name $@ --stamp $(FL_BUILD)/2_floorplan.stamp --log $(FL_BUILD)/logs/2_floorplan.log \
 	  --inputs $(FL_SCRIPTS) $(FL)/floorplan.tcl $(FL)/place_pins.tcl $(FL)/pdn.tcl \
-	    $(FL_BUILD)/1_synth.v $(FL_VIEWS) \
+	    common/scan_swap.py $(FL)/port_registers.py $(FL_BUILD)/1_synth.v $(FL_VIEWS) \
 	  --outputs $(FL_BUILD)/2_floorplan.odb -- \
 	  $(FL_ENV) sh -c 'python3 $(FL)/planning_abstract.py $(FL_BUILD)/planning && \
-	    $(FL_OPENROAD) $(FL)/floorplan.tcl'
+	    $(FL_OPENROAD) $(FL)/floorplan.tcl && \
+	    openroad -no_splash -exit -python common/scan_swap.py $(FL_BUILD)/2_1_floorplan.odb $(FL_BUILD)/2_2_scan_swap.odb && \
+	    openroad -no_splash -exit -python $(FL)/port_registers.py $(FL_BUILD)/2_2_scan_swap.odb \
+	      $(FL_BUILD)/2_floorplan.odb --report $(FL_BUILD)/reports/port_registers.txt'
 
-# Placement with timing repair at both corners
-$(FL)-place: $(FL)-floorplan
+# Timing-driven global placement around the port registers
+$(FL)-place-global: $(FL)-floorplan
+	@$(STAGE) --name $@ --stamp $(FL_BUILD)/3_place_global.stamp --log $(FL_BUILD)/logs/3_place_global.log \
+	  --inputs $(FL_SCRIPTS) $(FL)/place_global.tcl $(FL_SDC) $(FL_BUILD)/2_floorplan.odb \
+	  --outputs $(FL_BUILD)/3_place_global.odb -- \
+	  $(FL_ENV) $(FL_OPENROAD) $(FL)/place_global.tcl
+
+# Block chains stitched by placement, each through its partitions' chains
+FL_CHAINS := $(FL_BUILD)/scan_chains.txt
+$(FL)-scan: $(FL)-place-global
+	@$(STAGE) --name $@ --stamp $(FL_BUILD)/3_scan.stamp --log $(FL_BUILD)/logs/3_scan.log \
+	  --inputs common/scan_stitch.py $(FL_BUILD)/3_place_global.odb \
+	  --outputs $(FL_BUILD)/3_scan.odb $(FL_CHAINS) -- \
+	  openroad -no_splash -exit -python common/scan_stitch.py \
+	    $(FL_BUILD)/3_place_global.odb $(FL_BUILD)/3_scan.odb $(FL_CHAINS)
+
+# Repair, legalization and timing repair at both corners
+$(FL)-place: $(FL)-scan
 	@$(STAGE) --name $@ --stamp $(FL_BUILD)/4_place_detail.stamp --log $(FL_BUILD)/logs/4_place.log \
-	  --inputs $(FL_SCRIPTS) $(FL)/place.tcl $(FL)/report_timing.tcl $(FL_SDC) $(FL_BUILD)/2_floorplan.odb \
-	  --outputs $(FL_BUILD)/3_place_global.odb $(FL_BUILD)/4_place_detail.odb -- \
+	  --inputs $(FL_SCRIPTS) $(FL)/place.tcl $(FL)/report_timing.tcl $(FL_SDC) $(FL_BUILD)/3_scan.odb \
+	  --outputs $(FL_BUILD)/4_place_detail.odb -- \
 	  $(FL_ENV) $(FL_OPENROAD) $(FL)/place.tcl
 
 # Global route and congestion map

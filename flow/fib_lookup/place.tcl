@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/settings.tcl
 
-read_db $build_dir/2_floorplan.odb
+read_db $build_dir/3_scan.odb
 read_block_liberty
 read_block_sdc
 set_block_parasitics
@@ -11,10 +11,15 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
-# Buffer the ports and place for timing
-puts "place: global placement"
-buffer_ports
-global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1
+# Release the port registers, which the floorplan fixed below their pins, to legalization
+set released 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock] } {
+    $inst setPlacementStatus PLACED
+    incr released
+  }
+}
+puts "place: released $released port registers"
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout
@@ -22,8 +27,6 @@ puts "place: repair design"
 repair_design
 repair_tie_fanout -separation 5 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 5 TIEHIx1_ASAP7_75t_L/H
-write_db $build_dir/3_place_global.odb
-puts "place: wrote $build_dir/3_place_global.odb"
 
 # Legalize, then repair setup over both corners and hold at the fast one
 puts "place: detailed placement"
