@@ -73,7 +73,7 @@ $(FL)-place: $(FL)-scan
 # Global route and congestion map
 $(FL)-route: $(FL)-place
 	@$(STAGE) --name $@ --stamp $(FL_BUILD)/5_route_global.stamp --log $(FL_BUILD)/logs/5_route_global.log \
-	  --inputs $(FL_SCRIPTS) $(FL)/route_global.tcl $(FL_SDC) $(FL_BUILD)/4_place_detail.odb \
+	  --inputs $(FL_SCRIPTS) $(FL)/route_layers.tcl $(FL)/route_global.tcl $(FL_SDC) $(FL_BUILD)/4_place_detail.odb \
 	  --outputs $(FL_BUILD)/5_route_global.odb -- \
 	  $(FL_ENV) $(FL_OPENROAD) $(FL)/route_global.tcl
 

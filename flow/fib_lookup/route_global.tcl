@@ -10,8 +10,11 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 
 # Route M2 to M7 with the platform's derating
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+# The router closes a layer over a macro when the layers on both sides of it are closed
+# there, so with M7 on top and the partitions obstructing M1 to M6 it took away all of M7
+# over the partitions. M8 is therefore given to the router with no capacity at all, which
+# leaves M7 open and keeps signals off M8.
+source $flow_dir/route_layers.tcl
 puts "route: global route"
 global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $report_dir/congestion.rpt

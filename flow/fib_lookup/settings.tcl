@@ -66,6 +66,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* *_ASAP7_75t_SL}
 # Routing layers
 set min_routing_layer M2
 set max_routing_layer M7
+set guard_routing_layer M8
 set min_clock_layer M4
 
 proc read_block_lefs {} {
