@@ -173,3 +173,33 @@ routing, and no DRC count exists yet.
      -
      -
      - Station fences
+   * - 11
+     - Scan flops swapped in at the floorplan, 550 port registers fixed below their partition pins
+     - Placement
+     - -5.3
+     - +9.9
+     - -96.8
+     - +9.5
+     -
+     - 12,082
+     - Global route
+   * - 11
+     -
+     - Global route, 2 iterations (probe)
+     -
+     -
+     -
+     -
+     - 71,211
+     -
+     - Global route
+   * - 12
+     - M8 given to the router with no capacity
+     - Global route
+     - -155.3
+     - -48.5
+     - -137.4 (functional)
+     - +8.6
+     - 0
+     -
+     - Global route

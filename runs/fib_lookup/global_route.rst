@@ -1,0 +1,94 @@
+Global route
+============
+
+Two causes kept the block from a global route without overflow. Both are fixed, and run 12
+routes with no overflow after ten of its thirty congestion iterations.
+
+Port registers
+--------------
+
+In run 9 the placer put the write-bus stations, the read-back station and the lo key
+register wherever their fan-in pulled them. The read-back station sat in the east column
+(median x = 388 um) and the hi station in the pin column, while the partition pins that
+they serve lie along the spine. Every such net had to run east or west in the spine or the
+band, because a partition can be crossed only on M7, which runs north and south.
+
+``port_registers.py`` now runs at the end of the floorplan stage, after the scan swap. It
+finds every register that shares a net with partition pins and nothing else, directly or
+through the inverter on its QN output, and fixes it in the top ten band rows straight below
+its pins. Global placement then works around these registers, and the placement stage
+releases them to legalization. Each register ends within 7.9 um of its pins (0.91 um on
+average)::
+
+   port_registers: placed 550 registers in the top 10 band rows, offset from their pins mean 0.91 um, largest 7.86 um
+
+The 550 registers are the read-back words of all four segments (256), both write-bus
+stations (158), the lo keys (64), the request port's slot registers (65) and seven result
+registers of the table stage. In run 11 the stations and keys were placed in the band
+(``u_hi_station`` at median x = 81 um, ``u_lo_station`` at 251 um), and placement improved
+from -30.1 ps to -5.3 ps.
+
+M7 over the partitions
+----------------------
+
+A short global route on run 11 (two congestion iterations, ``/tmp`` probe) still left
+71,211 overflows, 64,570 of them on M7. The overflow lay over the lower partitions only,
+where every net must cross on M7, and the report gave those gcells no vertical capacity::
+
+   violation type: Vertical congestion
+   	comment: capacity:0 usage:1 overflow:1
+
+The router had taken M7 away over the partitions. Their abstract obstructs M1 to M6, and M8 lay
+outside the routing range, so M7 was a layer closed on both sides, which the router treats
+as blocked. M7's resources were 1,115,811 with or without the block's own M1 to M6
+obstructions over the partitions. With M8 inside the routing range they rose to 1,682,816.
+
+``route_layers.tcl`` now routes from M2 to M8 and sets M8's adjustment to 1.0, so that M8
+has no capacity and carries no signal (its demand is 0 in the final report). M8 and M9
+stay power layers.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 8
+     - Run 11 (probe)
+     - Run 12
+   * - Overflow
+     - 1,305
+     - 71,211 after 2 iterations
+     - 0
+   * - Setup WNS, slow, flow mode (ps)
+     - -778.2
+     -
+     - -155.3
+   * - Setup WNS, slow, functional (ps)
+     -
+     -
+     - -48.5
+   * - Hold WNS, fast (ps)
+     -
+     -
+     - +8.6
+
+Run 12's congestion report::
+
+   M6              795639         59892            7.53%             0 /  0 /  0
+   M7             1179108         87829            7.45%             0 /  0 /  0
+   M8                   0             0            0.00%             0 /  0 /  0
+   Total          5706322        618206           10.83%             0 /  0 /  0
+
+The nets across the cut between the hi and lo columns are 36, 50 and 41 on M2, M4 and M6 in
+the spine, against 209, 168 and 126 usable tracks.
+
+The worst functional paths at global route (run 12, ideal clocks) are the chain inputs
+``scan_in[6]``, ``scan_in[2]`` and ``scan_in[3]`` into the lo partitions (-48.5, -19.8 and
+-14.7 ps). Each chain runs from its port on the west edge into its partition first, up to
+330 um away. Next is the read-back select into ``reg_rdata`` (-18.7 ps). Setup repair
+was not run at global route. The next stage repairs these paths after the clock tree is built.
+Run 9's placement had the same scan ports and was not routed.
+
+Not checked here: detailed routing, the clock tree, and parasitics after extraction.
