@@ -17,6 +17,8 @@ CELL = re.compile(r"^(\w+)_ASAP7_75t_(R|L|SL)$")
 SCAN_FLOP = re.compile(r"^SDFHx[1-4]_ASAP7_75t_(R|L|SL)$")
 PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL|ASYNC)\w*_ASAP7_75t_")
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+EMPTY_INSTANCE = re.compile(r"^[ \t]*(\w+)[ \t]+(?:\\\S+|[A-Za-z_][\w$]*)[ \t]*\(\s*\)\s*;[ \t]*\n", re.M)
+INSTANCE_BODY = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
 KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule", "supply0", "supply1"}
 
 parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a netlist")
@@ -74,6 +76,35 @@ def read_chains(path):
     return chains
 
 
+def physical_only(master):
+    flavour = CELL.match(master)
+    return flavour is not None and f"{flavour.group(1)}_ASAP7_75t_R" in PHYSICAL_ONLY
+
+
+# Drop the kit's physical-only cells from a netlist
+# Taps, fill and decaps have no pins, and a final netlist holds hundreds of thousands of them,
+# so they are taken out of a copy in the work folder rather than given empty models.
+def strip_physical(path, label):
+    removed = {}
+
+    def drop(match):
+        if not physical_only(match.group(1)):
+            return match.group(0)
+        removed[match.group(1)] = removed.get(match.group(1), 0) + 1
+        return ""
+
+    text = EMPTY_INSTANCE.sub(drop, read_text(path))
+    connected = [name for master, name in INSTANCE.findall(text) if physical_only(master)]
+    if connected:
+        cannot_run(f"{path}: {len(connected)} physical-only cells have connections, first {plain(connected[0])}")
+    copy = os.path.join(args.work, f"{label}.logic.v")
+    with open(copy, "w") as handle:
+        handle.write(text)
+    summary = ", ".join(f"{count} {master}" for master, count in sorted(removed.items())) or "none"
+    say(f"{label}: physical-only cells left out: {summary}")
+    return copy, text
+
+
 def netlist_cells(text):
     modules = set(re.findall(r"^\s*module\s+(\w+)", text, re.M))
     cells = {}
@@ -88,9 +119,10 @@ for tool in ("iverilog", "vvp"):
     if shutil.which(tool) is None:
         cannot_run(f"{tool} is not on PATH")
 os.makedirs(args.work, exist_ok=True)
-top_text = read_text(args.netlist)
+PHYSICAL_ONLY = set(re.findall(r"^\s*module\s+(\w+)", read_text(os.path.join(STDCELL_DIR, "empty.v")), re.M))
+top_source, top_text = strip_physical(args.netlist, args.top)
 chains = read_chains(args.chains)
-sources = [args.netlist]
+sources = [top_source]
 defined, top_cells = netlist_cells(top_text)
 if args.top not in defined:
     cannot_run(f"{args.netlist} has no module {args.top}")
@@ -101,20 +133,20 @@ for entry in args.partition:
     if not match:
         cannot_run(f"--partition {entry}: expected MODULE=NETLIST,CHAINS")
     module, netlist, chain_file = match.groups()
-    text = read_text(netlist)
+    source, text = strip_physical(netlist, module)
     modules, cells = netlist_cells(text)
     if module not in modules:
         cannot_run(f"{netlist} has no module {module}")
-    partitions[module] = {"chains": read_chains(chain_file), "cells": cells}
+    partitions[module] = {"chains": read_chains(chain_file), "cells": cells, "text": text}
     defined |= modules
     used |= set(cells.values())
-    sources.append(netlist)
+    sources.append(source)
 
 # Check that every flop is a scan flop and sits in exactly one chain
 problems = []
 
 
-def check_cover(label, cells, chain_list):
+def check_cover(label, cells, chain_list, text):
     plain_flops = sorted(name for name, master in cells.items() if PLAIN_FLOP.match(master))
     if plain_flops:
         problems.append(f"{label}: {len(plain_flops)} flops without scan, first {plain_flops[0]}")
@@ -131,10 +163,23 @@ def check_cover(label, cells, chain_list):
         problems.append(f"{label}: {repeated} chain members repeat")
     say(f"{label}: {len(scan)} scan flops, {len(listed)} chained")
 
+    # Count the links that run through buffers rather than straight from QN to SI
+    nets = {}
+    for master, name, body in INSTANCE_BODY.findall(text):
+        if SCAN_FLOP.match(master):
+            nets[plain(name)] = dict((pin, net.strip()) for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body))
+    links = buffered = 0
+    for chain in chain_list:
+        flops = [member for member in chain["members"] if "/" not in member and member in nets]
+        for previous, member in zip(flops, flops[1:]):
+            links += 1
+            buffered += nets[previous].get("QN") != nets[member].get("SI")
+    say(f"{label}: {buffered} of {links} links between neighbouring flops pass through other cells")
 
-check_cover(args.top, top_cells, chains)
+
+check_cover(args.top, top_cells, chains, top_text)
 for module, partition in partitions.items():
-    check_cover(module, partition["cells"], partition["chains"])
+    check_cover(module, partition["cells"], partition["chains"], partition["text"])
 
 # Expand each chain to its flops in shift order
 expanded = []
@@ -180,8 +225,6 @@ for file_name in sorted(os.listdir(STDCELL_DIR)):
         primitives.setdefault(re.match(r"primitive\s+(\w+)", body).group(1), body)
     for body in re.findall(r"^module\b.*?^endmodule", text, re.M | re.S):
         models[re.match(r"module\s+(\w+)", body).group(1)] = without_timing(body)
-for body in re.findall(r"^module\b.*?^endmodule", read_text(os.path.join(STDCELL_DIR, "empty.v")), re.M | re.S):
-    models.setdefault(re.match(r"module\s+(\w+)", body).group(1), body)
 
 library = ["`timescale 1ns/10ps"] + list(primitives.values())
 stubs = []
@@ -217,7 +260,10 @@ with open(cell_file, "w") as handle:
 say(f"{len(used - defined)} cell types, memories as empty stubs: {' '.join(stubs) or 'none'}")
 
 # Read the level's ports
-header = re.search(rf"^\s*module\s+{args.top}\b.*?^\s*endmodule", top_text, re.M | re.S).group(0)
+header = re.search(rf"^\s*module\s+{args.top}\b.*?^\s*endmodule", top_text, re.M | re.S)
+if header is None:
+    cannot_run(f"{args.netlist}: module {args.top} has no endmodule")
+header = header.group(0)
 ports = []
 for direction, high, low, name in re.findall(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s*)?(\S+);", header, re.M):
     ports.append((direction, int(high) - int(low) + 1 if high else 1, name))
