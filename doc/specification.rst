@@ -111,7 +111,8 @@ Targets
    * - Output delay
      - 380 ps on the result port, 510 ps on the register port
    * - Clock, reset and test ports
-     - 50% of the period
+     - 50% of the period, except the chain inputs (``scan_in``) at the functional clock, which
+       get 10% because only the shift mode samples them
    * - Latency, request port to result port
      - At most 49 cycles
    * - Throughput
@@ -510,6 +511,39 @@ all of their pins are on one edge, the eastern one needs a narrow pin channel of
 The block comes out at about 460 x 220 um, 2.1:1 with partitions 80 um high and 2.0:1 with 85
 um. The band's height is what keeps the ratio near 2:1. The east column stands on the band, and
 its 168 um stack fits below the 217 um height.
+
+Outlines at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 6703b9a, the last change to ``rtl/``. Any later change to it needs
+a reason from a report, a review finding or a failing test, and is listed in the README with
+that reason. The outlines below are fixed with the freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die width (um)
+     - Die height (um)
+     - Die area (um\ :sup:`2`)
+     - Set by
+   * - ``trie_segment``
+     - 168.048
+     - 83.160
+     - 13,974.9
+     - 53% utilization at the measured cell count, and the memory row's width
+   * - ``fib_lookup``
+     - 450.036
+     - 224.910
+     - 101,217.6
+     - The partition grid, the 10.8 um spine, the 45.63 um band and the table column
+
+The block's width is 1.08 um of margin, the 10.8 um pin column, two partitions with the
+2.16 um gap between the columns, the 2.16 um gap to the east column, the stacked 256x256
+memories (33.25 um), an 18.9 um channel, the two 2048x39 memories with 3.78 um between them
+and 1.08 um of margin, with each position rounded up to the 0.054 um site grid. Its height is
+two partitions, the spine, the band and the margins.
+Each partition's core is its die less 1.08 um of margin on every side.
 
 Spine and long buses
 ~~~~~~~~~~~~~~~~~~~~
