@@ -6,7 +6,7 @@ SIGNOFF_CORES ?= 8
 OUT := build/signoff-runs
 
 .PHONY: help ci ci-model ci-function ci-flow model-check tb-data bench mutants early place-partition place-block checks \
-	bench-levels6 xcheck scan-check flat-timing signoff clean
+	bench-levels6 xcheck scan-check flat-timing targets layout signoff clean
 
 help:
 	@echo "make ci            the continuous-integration test (README)"
@@ -47,6 +47,39 @@ place-block:
 
 clean:
 	rm -rf build/flow build/signoff build/signoff-runs
+
+# Both levels to GDS, the partition's views first, since the block is built on them
+layout:
+	$(MAKE) -C flow THREADS=$(THREADS) trie_segment-views trie_segment-gds
+	$(MAKE) -C flow THREADS=$(THREADS) fib_lookup-gds
+
+# The project's own checks on the final databases and netlists
+xcheck:
+	bash tests/xcheck/run.sh
+
+scan-check:
+	FINAL=1 bash tests/scan/run.sh
+
+flat-timing:
+	BLOCK_NETLIST=build/flow/fib_lookup/final_logic.v BLOCK_SPEF=build/flow/fib_lookup/final.spef \
+	  PARTITION_NETLIST=build/flow/trie_segment/final.v PARTITION_SPEF=build/flow/trie_segment/final.spef \
+	  bash tests/flat_timing/run.sh
+
+targets:
+	bash tests/targets/run.sh --bench $(OUT)/fib_lookup/bench/run.test=workload.log
+
+# Every level from the RTL to GDS, the full sign-off at both levels, then the own checks.
+# Every step runs even after a failure, and the target fails if any step failed.
+signoff: layout
+	@status=0; \
+	for config in trie_segment fib_lookup; do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) --out $(OUT)/$$config || status=1; \
+	done; \
+	for check in targets xcheck scan-check flat-timing; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	echo "signoff: $$( [ $$status = 0 ] && echo every step passed || echo a step failed, see above)"; \
+	exit $$status
 
 # Continuous integration, in three groups that run side by side
 ci:

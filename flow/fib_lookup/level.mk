@@ -87,3 +87,6 @@ ci: $(FL)-check
 $(FL)-picture: $(FL)-route
 	$(FL_ENV) PICTURE_DIR=../runs/fib_lookup QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -no_init -gui -threads 1 $(FL)/picture.tcl
+
+# Clock tree, routing, fill and GDS
+include fib_lookup/backend.mk

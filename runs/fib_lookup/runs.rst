@@ -203,3 +203,23 @@ routing, and no DRC count exists yet.
      - 0
      -
      - Global route
+   * - 13
+     - Chain inputs at 10% of the period in the flow and func modes
+     - Placement
+     - +2.9
+     - +26.8
+     - 0
+     - +9.5
+     -
+     - 12,071
+     - Clock tree
+   * - 14
+     - Register tree, trunk to the partitions, hold repair capped
+     - Clock tree
+     - -123.9
+     - -44.1
+     - -92,483
+     - -53.4
+     -
+     - 20,135
+     - Clock tree

@@ -1,0 +1,87 @@
+# Block back end
+
+FL_BACKEND_INPUT ?= $(FL_BUILD)/4_place_detail.odb
+FL_BUILD_BACKEND ?= $(BUILD)/fib_lookup_backend
+FL_BACKEND_REPORTS := $(FL_BUILD_BACKEND)/reports
+FL_BACKEND_LOGS := $(FL_BUILD_BACKEND)/logs
+
+# Rebuild the placement only when the back end reads the block's own placed database
+FL_BACKEND_PLACE := $(if $(filter $(FL_BUILD)/4_place_detail.odb,$(FL_BACKEND_INPUT)),$(FL)-place)
+
+# Settings of the clock tree and routing
+# The partition's insertion is the mean clock arrival at its registers from its clock pin,
+# measured on its extracted final database with the pin driven ideally, as its timing
+# models were written. Hold repair keeps 20 ps, since at the partition's 35 ps nearly every
+# scan link needed buffers and repair stopped at its cap of 7,164 (RSZ-0060).
+FL_PARTITION_LATENCY := slow 211.9 fast 127.7
+FL_HOLD_MARGIN := 20
+FL_ALLOW_CONGESTION ?= 0
+FL_GRT_REPAIR_TIMING ?= 1
+FL_FILL_CELLS := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+FL_BACKEND_SCRIPTS := $(FL_SCRIPTS) common/clock_report.tcl $(FL)/report_timing.tcl $(FL_SDC) $(FL_VIEWS)
+FL_BACKEND_ENV := $(FL_ENV) THREADS=$(THREADS) PARTITION_LATENCY_PS="$(FL_PARTITION_LATENCY)" \
+	HOLD_MARGIN_PS=$(FL_HOLD_MARGIN) ALLOW_CONGESTION=$(FL_ALLOW_CONGESTION) \
+	GRT_REPAIR_TIMING=$(FL_GRT_REPAIR_TIMING) FILL_CELLS="$(FL_FILL_CELLS)"
+
+.PHONY: $(FL)-cts $(FL)-route-global $(FL)-route-detail $(FL)-final $(FL)-gds
+
+# Register tree, trunk to the partitions, then setup and hold repair on the built tree
+$(FL)-cts: $(FL_BACKEND_PLACE)
+	@mkdir -p $(FL_BACKEND_REPORTS)
+	@$(STAGE) --name $@ --stamp $(FL_BUILD_BACKEND)/5_cts.stamp --log $(FL_BACKEND_LOGS)/5_cts.log \
+	  --inputs $(FL_BACKEND_SCRIPTS) $(FL)/cts.tcl $(FL_BACKEND_INPUT) \
+	  --outputs $(FL_BUILD_BACKEND)/5_cts.odb -- \
+	  $(FL_BACKEND_ENV) INPUT=$(FL_BACKEND_INPUT) OUTPUT=$(FL_BUILD_BACKEND)/5_cts.odb \
+	    REPORT_DIR=$(FL_BACKEND_REPORTS)/cts \
+	  $(FL_OPENROAD) $(FL)/cts.tcl
+
+# Global route, repair on its parasitics, and antenna repair
+$(FL)-route-global: $(FL)-cts
+	@$(STAGE) --name $@ --stamp $(FL_BUILD_BACKEND)/6_route_global.stamp \
+	  --log $(FL_BACKEND_LOGS)/6_route_global.log \
+	  --inputs $(FL_BACKEND_SCRIPTS) $(FL)/route_layers.tcl $(FL)/route.tcl $(FL_BUILD_BACKEND)/5_cts.odb \
+	  --outputs $(FL_BUILD_BACKEND)/6_route_global.odb -- \
+	  $(FL_BACKEND_ENV) ROUTE_STEP=global INPUT=$(FL_BUILD_BACKEND)/5_cts.odb \
+	    OUTPUT=$(FL_BUILD_BACKEND)/6_route_global.odb REPORT_DIR=$(FL_BACKEND_REPORTS)/route_global \
+	  $(FL_OPENROAD) $(FL)/route.tcl
+
+# Detailed route, on a thread count of its own since it takes most of the flow's time
+FL_ROUTE_THREADS := 8
+$(FL)-route-detail: $(FL)-route-global
+	@$(STAGE) --name $@ --stamp $(FL_BUILD_BACKEND)/7_route.stamp --log $(FL_BACKEND_LOGS)/7_route.log \
+	  --inputs $(FL_SCRIPTS) $(FL)/route.tcl $(FL_BUILD_BACKEND)/6_route_global.odb \
+	  --outputs $(FL_BUILD_BACKEND)/7_route.odb -- \
+	  $(FL_BACKEND_ENV) THREADS=$(FL_ROUTE_THREADS) ROUTE_STEP=detail INPUT=$(FL_BUILD_BACKEND)/6_route_global.odb \
+	    OUTPUT=$(FL_BUILD_BACKEND)/7_route.odb REPORT_DIR=$(FL_BACKEND_REPORTS)/route_detail \
+	  openroad -no_splash -no_init -exit -threads $(FL_ROUTE_THREADS) $(FL)/route.tcl
+
+# Fill, final database, DEF, netlists and extracted parasitics
+FL_FINAL_FILES := $(addprefix $(FL_BUILD_BACKEND)/,final.odb final.def final.v final_logic.v final.spef)
+$(FL)-final: $(FL)-route-detail
+	@$(STAGE) --name $@ --stamp $(FL_BUILD_BACKEND)/final.stamp --log $(FL_BACKEND_LOGS)/8_final.log \
+	  --inputs $(FL_BACKEND_SCRIPTS) $(FL)/final.tcl $(FL_BUILD_BACKEND)/7_route.odb \
+	  --outputs $(FL_FINAL_FILES) -- \
+	  $(FL_BACKEND_ENV) INPUT=$(FL_BUILD_BACKEND)/7_route.odb OUTPUT_DIR=$(FL_BUILD_BACKEND) \
+	    REPORT_DIR=$(FL_BACKEND_REPORTS)/final \
+	  $(FL_OPENROAD) $(FL)/final.tcl
+
+# Stream out with KLayout, the partitions from their own GDS
+# The technology file is written next to the DEF, because the platform's template lists
+# its LEFs relative to the DEF's folder. The memories have no layout in the platform and
+# stay empty cells.
+FL_LEFS := $(TECH_LEF) $(SC_LEFS) $(foreach memory,fakeram7_256x256 fakeram7_2048x39 fakeram7_256x34,$(LEF_DIR)/$(memory).lef) \
+	$(BUILD)/trie_segment/views/trie_segment.lef
+FL_CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+FL_PARTITION_GDS := $(BUILD)/trie_segment/final.gds
+FL_PYTHON ?= $(or $(PYTHON_EXE),python3)
+$(FL)-gds: $(FL)-final
+	@$(STAGE) --name $@ --stamp $(FL_BUILD_BACKEND)/gds.stamp --log $(FL_BACKEND_LOGS)/9_gds.log \
+	  --inputs $(FL)/gds.py $(FL_BUILD_BACKEND)/final.def $(FL_LEFS) $(FL_CELL_GDS) $(FL_PARTITION_GDS) \
+	    $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --outputs $(FL_BUILD_BACKEND)/final.gds -- \
+	  sh -c 'python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	      --output $(FL_BUILD_BACKEND)/klayout.lyt --lef-files $(FL_LEFS) --reference-dir $(FL_BUILD_BACKEND) && \
+	    $(FL_PYTHON) $(FL)/gds.py --def $(FL_BUILD_BACKEND)/final.def --tech $(FL_BUILD_BACKEND)/klayout.lyt \
+	      --tech-lef $(TECH_LEF) \
+	      --top $(FL) --cells $(FL_CELL_GDS) --partition trie_segment $(FL_PARTITION_GDS) --instances 4 \
+	      --allow-empty "fakeram.*" --output $(FL_BUILD_BACKEND)/final.gds'

@@ -1,0 +1,408 @@
+# Block clock tree
+
+source [file dirname [info script]]/settings.tcl
+source $flow_dir/../common/clock_report.tcl
+set_thread_count $::env(THREADS)
+
+read_db $::env(INPUT)
+read_block_liberty
+read_block_sdc
+set_block_parasitics
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_dont_use $dont_use_cells
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set clock_net [$block findNet clk]
+set root_buffer BUFx12_ASAP7_75t_L
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set delay_buffer BUFx4_ASAP7_75t_L
+set partition_latency $::env(PARTITION_LATENCY_PS)
+set stage_delay 24.0
+set memory_lead 50.0
+
+proc um { value } {
+  return [ord::dbu_to_microns $value]
+}
+
+proc pin_xy { iterm } {
+  lassign [$iterm getAvgXY] found x y
+  return [list [um $x] [um $y]]
+}
+
+# Drive the pins from a new buffer at x y (um) on the net they share
+proc buffer_pins { name master x y iterms } {
+  set block [ord::get_db_block]
+  set net [[lindex $iterms 0] getNet]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setOrient R0
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+
+# Mean clock arrival at the block's registers, in ps
+proc register_arrival { corner } {
+  lassign [::clock_arrival::measure clk] name pins means
+  return [expr { [dict get $means $corner] * 1e12 }]
+}
+
+# Clock arrival at one instance pin, in ps
+proc iterm_arrival { iterm corner } {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [expr { [dict get $times clk $corner] * 1e12 }]
+}
+
+# Clock arrival at each macro pin, in ps
+proc pin_arrivals { corner iterms } {
+  return [lmap iterm $iterms { iterm_arrival $iterm $corner }]
+}
+
+proc mean { values } {
+  return [expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }]
+}
+
+# Whether a clock net lies behind a clock gate
+proc is_gated { net } {
+  while { 1 } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return 0
+    }
+    set inst [$driver getInst]
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      return 1
+    }
+    set input [$inst findITerm A]
+    if { $input eq "NULL" } {
+      return 0
+    }
+    set net [$input getNet]
+  }
+}
+
+# Register arrivals in ps at one corner, grouped by the pin where each group joins the
+# ungated tree: a clock gate's clock pin, or the input of a leaf buffer
+proc clock_groups { corner } {
+  lassign [::clock_arrival::measure clk] name pins means
+  set groups {}
+  dict for {pin corners} $pins {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set entry ""
+    while { $entry eq "" } {
+      set driver [$net getFirstOutput]
+      if { $driver eq "NULL" } {
+        break
+      }
+      set inst [$driver getInst]
+      if { [string match ICG* [[$inst getMaster] getName]] } {
+        set entry [$inst findITerm CLK]
+        break
+      }
+      set upstream [[$inst findITerm A] getNet]
+      if { ![info exists gated($upstream)] } {
+        set gated($upstream) [is_gated $upstream]
+      }
+      if { $gated($upstream) } {
+        set net $upstream
+      } else {
+        set entry [$inst findITerm A]
+      }
+    }
+    if { $entry ne "" } {
+      dict lappend groups $entry [expr { [dict get $corners $corner] * 1e12 }]
+    }
+  }
+  return $groups
+}
+
+# Take the partitions and memories off the clock net
+# The builder would put them on one macro tree of their own, clocked apart from the
+# registers, so the partitions get a trunk and the memories branches of their own.
+set partition_pins {}
+set memory_pins {}
+foreach iterm [$clock_net getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if { ![$master isBlock] } {
+    continue
+  }
+  if { [$master getName] eq "trie_segment" } {
+    lappend partition_pins $iterm
+  } else {
+    lappend memory_pins $iterm
+  }
+  $iterm disconnect
+}
+if { [llength $partition_pins] != 4 || [llength $memory_pins] != 5 } {
+  error "cts: expected 4 partition and 5 memory clock pins, found [llength $partition_pins] and [llength $memory_pins]"
+}
+puts "cts: [llength [$clock_net getITerms]] register and clock gate pins left on clk"
+
+# Build the register tree
+# Clock gates go on a tree of their own, balanced against their branches' latency. Its
+# clusters stay small, since the default spans the die. Dummy loads stop the builder here
+# with CTS-0118.
+clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers -sink_clustering_enable -balance_levels \
+  -macro_clustering_max_diameter 100 -macro_clustering_size 20 -repair_clock_nets -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+set register_entry [$clock_net getITerms]
+set_placement_padding -global -left 1 -right 1
+detailed_placement -max_displacement {1000 200}
+estimate_parasitics -placement
+
+# Balance the gated branches and leaves
+# The builder leaves branches behind a gate up to 150 ps apart. Every group that joins the
+# tree early gets delay buffers at its entry, up to the 90th percentile of the register
+# arrivals, and a few late leaves remain.
+set groups [clock_groups slow]
+set weighted {}
+dict for {entry times} $groups {
+  lappend weighted {*}[lrepeat [llength $times] [mean $times]]
+}
+set weighted [lsort -real $weighted]
+set target [lindex $weighted [expr { int(0.9 * [llength $weighted]) }]]
+puts [format "cts: %d branch groups, registers %.1f to %.1f ps at slow, balanced to %.1f ps" \
+  [dict size $groups] [lindex $weighted 0] [lindex $weighted end] $target]
+set index 0
+for { set pass 0 } { $pass < 3 } { incr pass } {
+  set added 0
+  dict for {entry times} $groups {
+    set stages [expr { int(round(($target - [mean $times]) / $stage_delay)) }]
+    lassign [pin_xy $entry] x y
+    for { set stage 0 } { $stage < $stages } { incr stage } {
+      buffer_pins clk_balance_$index $delay_buffer $x [expr { $y + 0.27 * $stage }] [list $entry]
+      incr index
+      incr added
+    }
+  }
+  detailed_placement -max_displacement {1000 200}
+  estimate_parasitics -placement
+  set groups [clock_groups slow]
+  set all [concat {*}[dict values $groups]]
+  puts [format "cts: balance pass %d added %d buffers, registers %.1f to %.1f ps, mean %.1f ps" $pass $added \
+    [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] [mean $all]]
+  if { !$added } {
+    break
+  }
+}
+
+# Memory branches
+# Each memory has its own buffer at its clock pin. The four in the east column share a
+# branch along the spine from the port, and the next-hop map one from the port down the
+# pin column. They are timed 50 ps ahead of the registers, the memories' hold time, so
+# that their many inputs need few hold buffers.
+set east_memories {}
+set west_memories {}
+set east_buffers {}
+set west_buffers {}
+set index 0
+foreach iterm $memory_pins {
+  $iterm connect $clock_net
+  lassign [pin_xy $iterm] x y
+  set buffer [buffer_pins clk_memory_$index BUFx8_ASAP7_75t_L $x $y [list $iterm]]
+  if { $x > 200.0 } {
+    lappend east_memories $iterm
+    lappend east_buffers [$buffer findITerm A]
+  } else {
+    lappend west_memories $iterm
+    lappend west_buffers [$buffer findITerm A]
+  }
+  incr index
+}
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set root_x [expr { [um [$port_box xMax]] + 2.0 }]
+set root_y [um [expr { ([$port_box yMin] + [$port_box yMax]) / 2 }]]
+set branch_y [expr { $root_y - 2.0 }]
+set east_x [mean [lmap iterm $east_buffers { lindex [pin_xy $iterm] 0 }]]
+set east_y [mean [lmap iterm $east_buffers { lindex [pin_xy $iterm] 1 }]]
+set collector [buffer_pins clk_memory_east $root_buffer $east_x $east_y $east_buffers]
+set east_entry [list [$collector findITerm A]]
+set stop [expr { $east_x - 95.0 }]
+for { set x $stop } { $x > $root_x + 50.0 } { set x [expr { $x - 95.0 }] } {
+  set repeater [buffer_pins clk_memory_east_[expr { int($x) }] $root_buffer $x $branch_y $east_entry]
+  set east_entry [list [$repeater findITerm A]]
+}
+lassign [pin_xy [lindex $west_buffers 0]] west_x west_y
+set repeater [buffer_pins clk_memory_west $root_buffer $root_x [expr { ($root_y + $west_y) / 2 }] $west_buffers]
+set west_entry [list [$repeater findITerm A]]
+
+# Trunk to the partitions
+# The four clock pins face the spine. One buffer between each pair and one at the
+# spine's middle keep the two branches equal, and a repeater halves the run from the port.
+set spine_y [mean [lmap iterm $partition_pins { lindex [pin_xy $iterm] 1 }]]
+set west_pins {}
+set east_pins {}
+foreach iterm $partition_pins {
+  $iterm connect $clock_net
+  if { [string match *_hi [[$iterm getInst] getName]] } {
+    lappend west_pins $iterm
+  } else {
+    lappend east_pins $iterm
+  }
+}
+set west_x [mean [lmap iterm $west_pins { lindex [pin_xy $iterm] 0 }]]
+set east_x [mean [lmap iterm $east_pins { lindex [pin_xy $iterm] 0 }]]
+set center_x [expr { ($west_x + $east_x) / 2 }]
+set west [buffer_pins clk_trunk_west BUFx8_ASAP7_75t_L $west_x $spine_y $west_pins]
+set east [buffer_pins clk_trunk_east BUFx8_ASAP7_75t_L $east_x $spine_y $east_pins]
+set center [buffer_pins clk_trunk_center $root_buffer $center_x $spine_y \
+  [list [$west findITerm A] [$east findITerm A]]]
+set repeater [buffer_pins clk_trunk_repeater $root_buffer [expr { $west_x + 4.0 }] $spine_y \
+  [list [$center findITerm A]]]
+set trunk_entry [list [$repeater findITerm A]]
+
+# One root buffer at the port drives the register tree, the trunk and the memory branches
+set root [buffer_pins clk_trunk_root $root_buffer $root_x $root_y \
+  [concat $register_entry $trunk_entry $east_entry $west_entry]]
+
+# Legalize the tree, trunk and branches
+detailed_placement -max_displacement {1000 200}
+estimate_parasitics -placement
+
+# Balance the trunk and the memory branches against the register tree
+# The partitions' flops must see the registers' clock, so the trunk's target is the
+# register mean less their own insertion, and the memories' target is 50 ps ahead of the
+# mean. Delay goes at the root of whichever side is early, until each branch is within
+# half a delay stage.
+set branches [list \
+  partitions [list trunk_entry $partition_pins [dict get $partition_latency slow]] \
+  east_memories [list east_entry $east_memories $memory_lead] \
+  west_memories [list west_entry $west_memories $memory_lead]]
+set stages 0
+for { set pass 0 } { 1 } { incr pass } {
+  set register [register_arrival slow]
+  set line [format "cts: slow, registers %.1f ps" $register]
+  set late 0
+  set early {}
+  dict for {branch fields} $branches {
+    lassign $fields entry_name pins offset
+    set gap [expr { [mean [pin_arrivals slow $pins]] + $offset - $register }]
+    append line [format ", %s %.1f ps" [string map {_ " "} $branch] $gap]
+    set late [expr { max($late, $gap) }]
+    if { $gap < -$stage_delay / 2 } {
+      lappend early $entry_name [expr { int(round(-$gap / $stage_delay)) }]
+    }
+  }
+  puts $line
+  if { $late > $stage_delay / 2 } {
+    set early [list register_entry [expr { int(round($late / $stage_delay)) }]]
+  } elseif { ![llength $early] } {
+    break
+  }
+  if { $pass >= 8 } {
+    error "cts: the register tree and its branches do not balance"
+  }
+  foreach {entry_name count} $early {
+    for { set stage 0 } { $stage < $count } { incr stage } {
+      set y [expr { $root_y + 0.27 * ($stages % 20 + 1) }]
+      set delay [buffer_pins clk_delay_$stages $delay_buffer $root_x $y [set $entry_name]]
+      set $entry_name [list [$delay findITerm A]]
+      incr stages
+    }
+  }
+  estimate_parasitics -placement
+}
+detailed_placement -max_displacement {1000 200}
+global_connect
+estimate_parasitics -placement
+
+# Keep timing repair off the clock buffers
+# Setup repair otherwise swaps them to SLVT, which took 43 ps from the register tree and
+# none from the trunk. The clock gates stay free, because repair must be able to buffer
+# their enables.
+set nets [list $clock_net]
+set fixed 0
+while { [llength $nets] } {
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { ![$iterm isInputSignal] || [info exists visited($inst)] \
+          || !([string match BUF* $master] || [string match ICG* $master]) } {
+        continue
+      }
+      set visited($inst) 1
+      if { [string match BUF* $master] } {
+        $inst setDoNotTouch 1
+        incr fixed
+      }
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+          lappend next [$output getNet]
+        }
+      }
+    }
+  }
+  set nets $next
+}
+puts "cts: $fixed clock buffers kept from repair"
+
+# Read the constraints again, so that port delays count from the built tree
+set ::clock_tree_built 1
+read_block_sdc
+estimate_parasitics -placement
+puts "cts: after the tree, before repair"
+report_corner_slacks
+
+# Repair setup with LVT and RVT, then with SLVT on what still fails
+repair_timing -setup -repair_tns 100
+unset_dont_use *_ASAP7_75t_SL
+repair_timing -setup -repair_tns 100
+set_dont_use $dont_use_cells
+detailed_placement -max_displacement {1000 200}
+estimate_parasitics -placement
+
+# Repair hold at both corners with a margin for flat timing and routing
+# Twice the default share of buffers is allowed, as in the partition. Setup violations are
+# allowed too, since without them one failing setup path anywhere stopped hold repair after
+# 21 buffers with 4,546 endpoints still inside the margin.
+# Repair stops at its buffer cap (RSZ-0060) while the tree's skew is this large. The stage
+# then goes on with the hold misses that are left, which the reports below list.
+if { [catch { repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations \
+    -max_buffer_percent 40 } message] } {
+  puts "hold repair stopped: $message"
+}
+detailed_placement -max_displacement {1000 200}
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+write_db $::env(OUTPUT)
+puts "cts: wrote $::env(OUTPUT)"
+
+# Clock figures
+set clock_report [open $report_dir/clock.txt w]
+foreach corner {slow fast} {
+  set register [register_arrival $corner]
+  set arrivals [pin_arrivals $corner $partition_pins]
+  set inside [dict get $partition_latency $corner]
+  set lines [list \
+    [format "%s: registers mean %.1f ps, partition pins %s ps, gap %.1f ps with %.1f ps inside" $corner \
+      $register [join [lmap value $arrivals { format %.1f $value }] " "] \
+      [expr { [mean $arrivals] + $inside - $register }] $inside] \
+    [format "%s: memories %s ps" $corner [join [lmap value [pin_arrivals $corner $memory_pins] { format %.1f $value }] " "]]]
+  foreach line $lines {
+    puts "cts: $line"
+    puts $clock_report $line
+  }
+}
+close $clock_report
+tee -file $report_dir/clock.txt -append { report_clock_arrivals clk {req_* res_* reg_* rst_n} }
+tee -file $report_dir/clock.txt -append { report_clock_skew -setup }
+tee -file $report_dir/clock.txt -append { report_clock_skew -hold }
+
+# Timing, electrical and cell reports
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.txt
+report_cell_usage -verbose -file $report_dir/cells.txt
+source $flow_dir/report_timing.tcl

@@ -1,0 +1,92 @@
+# Block routing
+
+source [file dirname [info script]]/settings.tcl
+source $flow_dir/../common/clock_report.tcl
+set_thread_count $::env(THREADS)
+
+read_db $::env(INPUT)
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+
+if { $::env(ROUTE_STEP) eq "global" } {
+  read_block_liberty
+  set ::clock_tree_built 1
+  read_block_sdc
+  set_block_parasitics
+  set_dont_use $dont_use_cells
+
+  # Route M2 to M7 for signals and M4 to M7 for the clock, M8 and M9 being supply only
+  source $flow_dir/route_layers.tcl
+  set congestion [expr { $::env(ALLOW_CONGESTION) ? "-allow_congestion" : "" }]
+  puts "route: global route"
+  global_route -congestion_iterations 30 -congestion_report_file $report_dir/congestion.rpt -verbose {*}$congestion
+  estimate_parasitics -global_routing
+  puts "route: at global route, before repair"
+  report_corner_slacks
+
+  # Repair slew and capacitance on the routed parasitics, then legalize and reroute the changes
+  set_placement_padding -global -left 1 -right 1
+  repair_design
+  global_route -start_incremental
+  detailed_placement -max_displacement {1000 200}
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
+  estimate_parasitics -global_routing
+
+  # Repair setup, then hold at both corners, on the routed parasitics
+  if { $::env(GRT_REPAIR_TIMING) } {
+    # Repair only the worst fifth of the failing endpoints, since the shift paths that the flow
+    # times at the functional clock carry most of the negative slack after hold repair.
+    repair_timing -setup -repair_tns 20
+    unset_dont_use *_ASAP7_75t_SL
+    repair_timing -setup -repair_tns 20
+    set_dont_use $dont_use_cells
+    # Repair stops at its buffer cap (RSZ-0060) while the tree's skew is this large. The stage
+    # then goes on with the hold misses that are left, which the reports below list.
+    if { [catch { repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations \
+        -max_buffer_percent 10 } message] } {
+      puts "hold repair stopped: $message"
+    }
+    global_route -start_incremental
+    detailed_placement -max_displacement {1000 200}
+    global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
+    estimate_parasitics -global_routing
+  } else {
+    puts "route: timing repair at global route skipped"
+  }
+  check_placement -verbose
+
+  # Antennas. The kit has no antenna rules, so both find nothing unless that changes.
+  repair_antennas
+  check_antennas
+  write_db $::env(OUTPUT)
+  puts "route: wrote $::env(OUTPUT)"
+
+  # Report
+  puts "route: at global route, after repair"
+  report_corner_slacks
+  report_clock_arrivals clk {req_* res_* reg_* rst_n}
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.txt
+  report_cell_usage -verbose -file $report_dir/cells.txt
+  source $flow_dir/report_timing.tcl
+} else {
+  if { ![grt::have_routes] } {
+    error "route: $::env(INPUT) has no global routes"
+  }
+
+  # Route, then stop on any open net or marker the router leaves
+  puts "route: detailed route"
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+  detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+    -output_drc $report_dir/drc.rpt -drc_report_iter_step 10 -verbose 1
+  set markers [drt::detailed_route_num_drvs]
+  puts "route: $markers violations after detailed route"
+  check_antennas
+  if { ![design_is_routed] } {
+    error "route: nets are left unrouted"
+  }
+  if { $markers > 0 } {
+    error "route: $markers violations left, see $report_dir/drc.rpt"
+  }
+  write_db $::env(OUTPUT)
+  puts "route: wrote $::env(OUTPUT)"
+}

@@ -1,0 +1,81 @@
+Block clock tree
+================
+
+The block's clock tree (``cts.tcl``) takes the four partition clock pins and the five memory
+clock pins off ``clk`` and builds the register tree with the stock builder, which also puts
+the 76 clock gates on a tree of their own. Groups of registers that join the tree early get
+delay buffers at their entry, up to the 90th percentile of the register arrivals at SS. The
+memories are then hung on twins of leaf buffers near them, and a trunk of delay buffers from
+the root drives the four partition pins, so that the trunk's delay plus the partition's own
+insertion (211.9 ps at SS, 127.7 ps at FF, measured on its extracted database with an ideal
+clock pin) matches the mean register arrival. All clock buffers are then kept from repair.
+
+Figures of run 14 (placement of run 13, ``make -C flow fib_lookup-cts``)::
+
+   slow: registers mean 682.2 ps, partition pins 471.6 471.7 471.5 471.6 ps, gap 1.3 ps with 211.9 ps inside
+   fast: registers mean 414.5 ps, partition pins 281.7 281.7 281.6 281.6 ps, gap -5.1 ps with 127.7 ps inside
+   clock clk at slow: 3510 registers, mean 682.2 ps, 660.2 to 790.9 ps, 346 port registers 669.7 to 781.9 ps
+   clock clk at fast: 3510 registers, mean 414.5 ps, 397.2 to 476.1 ps, 346 port registers 410.6 to 476.1 ps
+
+The trunk to the partitions is balanced within 1.3 ps at SS and 5.1 ps at FF. The register tree
+is not. Its insertion is large, and its arrivals spread over 131 ps at SS and 79 ps at FF.
+
+Insertion and skew
+------------------
+
+The stock builder alone, with the partitions and memories off the net, gave a median register
+arrival of 612 ps at SS (504 to 736 ps) and 367 ps at FF (305 to 483 ps). That run was a
+``/tmp`` probe on the placement of run 12. The clock gates' own pins were clocked at about
+376 ps at SS, so about 240 ps of every gated register's insertion lies behind its gate. Almost
+every block register is gated: 545 pins stay on ``clk`` itself, 76 of them the gates' clock
+pins, while 3,510 registers are clocked.
+
+Balancing at SS alone does not balance FF. An earlier tree balanced at SS clocked the ungated
+``u_read_station.segment_loaded`` registers 150 ps after the gated ``u_hi_station`` registers at
+FF (531 ps against 381 ps). The wire-heavy ungated leaves speed up less at FF than the gated
+branches do. Without the balancing pass, hold was worse still (-156 ps at SS, -135 ps at FF,
+against -126 ps and -90 ps with it, before repair).
+
+Hold repair
+-----------
+
+With the partition's 35 ps margin, hold repair found 4,546 endpoints inside the margin. At
+first it inserted 21 buffers and stopped (RSZ-0064), because it refused to touch any path while
+a setup path anywhere failed. With ``-allow_setup_violations`` it reached its buffer cap of
+7,164 (RSZ-0060) and still had -54 ps left. At 20 ps the cap was reached again (7,163 buffers,
+3,845 endpoints found). The stage now catches the cap and goes on, and the run records
+what is left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, run 14
+     - Before repair
+     - After repair
+   * - Setup WNS, slow, flow mode (ps)
+     - -386.2
+     - -123.9
+   * - Setup WNS, slow, functional (ps)
+     -
+     - -44.1
+   * - Hold WNS, slow (ps)
+     - -125.7
+     - -54.2
+   * - Hold WNS, fast (ps)
+     - -89.5
+     - -53.4
+   * - Cells
+     - 12,972
+     - 20,135
+
+The setup TNS after repair (-92.5 ns) comes from the shift paths, which the flow times at the
+functional clock and which now carry the hold buffers.
+
+Open points
+-----------
+
+The register tree needs fewer levels and gated branches balanced at both corners before the
+block can close hold without thousands of buffers. Clustering the ungated registers beside the
+gates' branches, or building the tree from the gates' clock pins as its sinks with delay
+matched at FF as well as SS, are the next steps. Not checked: the tree after routing, and
+the partitions' port registers in flat timing with this tree.
