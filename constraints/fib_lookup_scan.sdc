@@ -28,13 +28,5 @@ set_input_delay {*}$outside -min 0 $test_inputs
 if {$mode eq "flow"} {
   set_input_delay {*}$outside -max 94 [get_ports {scan_en test_mode}]
 }
-
-# Give the chain inputs the same 10% at the functional clock
-# Every scan flop samples its chain input only while scan_en is high, which the func mode
-# holds low, yet each partition's timing view keeps a setup arc on its scan_in pins. Half
-# the period left no time for the 330 um run from the west edge into the lo partitions.
-if {$mode ne "shift"} {
-  set_input_delay {*}$outside -max 94 [get_ports {scan_in[*]}]
-}
 set_output_delay {*}$outside -max $half_period [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

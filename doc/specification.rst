@@ -111,8 +111,7 @@ Targets
    * - Output delay
      - 380 ps on the result port, 510 ps on the register port
    * - Clock, reset and test ports
-     - 50% of the period, except the chain inputs (``scan_in``) at the functional clock, which
-       get 10% because only the shift mode samples them
+     - 50% of the period
    * - Latency, request port to result port
      - At most 49 cycles
    * - Throughput
