@@ -99,11 +99,37 @@ estimates. Area is standard-cell area without taps, fill and memories, where the
      -
      -
      - 12,667 cells
+   * - fib_lookup 12
+     - Global route, port registers below their pins, M8 as a zero-capacity guard
+     - -155.3 (-48.5 functional)
+     - -137.4 (functional)
+     - +8.6
+     - 0
+     -
+     - 12,082 cells
+   * - fib_lookup 13
+     - Detailed placement, chain inputs at 10% at the functional clock
+     - +2.9 (+26.8 functional)
+     - 0
+     - +9.5
+     -
+     -
+     - 12,071 cells
+   * - fib_lookup 14
+     - Clock tree, hold repair stopped at its cap
+     - -123.9 (-44.1 functional)
+     - -92,483
+     - -53.4
+     -
+     -
+     - 20,135 cells
 
 Block run 10 (stations moved into boxes in the band after global placement) placed at
 -72.6 ps and its global route was stopped unfinished after 29 minutes; the change was
 reverted (``fib_lookup/station_fences.rst``).
 
 Other records: ``function/bench_and_mutants.rst`` (bench, coverage and mutants at both
-levels) and ``flat_timing/first_flat.rst`` (the first flat timing of the block with four
-partition instances).
+levels), ``flat_timing/first_flat.rst`` and ``flat_timing/placed_block.rst`` (flat timing of the
+block with four partition instances), ``scan/final_shift.rst`` (scan shift on final netlists),
+``targets/targets.rst`` (targets outside sign-off), and for the block
+``fib_lookup/global_route.rst`` and ``fib_lookup/clock_tree.rst``.

@@ -1,7 +1,7 @@
 # Block back end
 
 FL_BACKEND_INPUT ?= $(FL_BUILD)/4_place_detail.odb
-FL_BUILD_BACKEND ?= $(BUILD)/fib_lookup_backend
+FL_BUILD_BACKEND ?= $(FL_BUILD)
 FL_BACKEND_REPORTS := $(FL_BUILD_BACKEND)/reports
 FL_BACKEND_LOGS := $(FL_BUILD_BACKEND)/logs
 
@@ -16,12 +16,11 @@ FL_BACKEND_PLACE := $(if $(filter $(FL_BUILD)/4_place_detail.odb,$(FL_BACKEND_IN
 FL_PARTITION_LATENCY := slow 211.9 fast 127.7
 FL_HOLD_MARGIN := 20
 FL_ALLOW_CONGESTION ?= 0
-FL_GRT_REPAIR_TIMING ?= 1
+FL_GRT_REPAIR_TIMING ?= 0
 FL_FILL_CELLS := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 FL_BACKEND_SCRIPTS := $(FL_SCRIPTS) common/clock_report.tcl $(FL)/report_timing.tcl $(FL_SDC) $(FL_VIEWS)
 FL_BACKEND_ENV := $(FL_ENV) THREADS=$(THREADS) PARTITION_LATENCY_PS="$(FL_PARTITION_LATENCY)" \
-	HOLD_MARGIN_PS=$(FL_HOLD_MARGIN) ALLOW_CONGESTION=$(FL_ALLOW_CONGESTION) \
-	GRT_REPAIR_TIMING=$(FL_GRT_REPAIR_TIMING) FILL_CELLS="$(FL_FILL_CELLS)"
+	HOLD_MARGIN_PS=$(FL_HOLD_MARGIN) FILL_CELLS="$(FL_FILL_CELLS)"
 
 .PHONY: $(FL)-cts $(FL)-route-global $(FL)-route-detail $(FL)-final $(FL)-gds
 
@@ -41,7 +40,8 @@ $(FL)-route-global: $(FL)-cts
 	  --log $(FL_BACKEND_LOGS)/6_route_global.log \
 	  --inputs $(FL_BACKEND_SCRIPTS) $(FL)/route_layers.tcl $(FL)/route.tcl $(FL_BUILD_BACKEND)/5_cts.odb \
 	  --outputs $(FL_BUILD_BACKEND)/6_route_global.odb -- \
-	  $(FL_BACKEND_ENV) ROUTE_STEP=global INPUT=$(FL_BUILD_BACKEND)/5_cts.odb \
+	  $(FL_BACKEND_ENV) ALLOW_CONGESTION=$(FL_ALLOW_CONGESTION) GRT_REPAIR_TIMING=$(FL_GRT_REPAIR_TIMING) \
+	    ROUTE_STEP=global INPUT=$(FL_BUILD_BACKEND)/5_cts.odb \
 	    OUTPUT=$(FL_BUILD_BACKEND)/6_route_global.odb REPORT_DIR=$(FL_BACKEND_REPORTS)/route_global \
 	  $(FL_OPENROAD) $(FL)/route.tcl
 

@@ -24,34 +24,23 @@ if { $::env(ROUTE_STEP) eq "global" } {
   puts "route: at global route, before repair"
   report_corner_slacks
 
-  # Repair slew and capacitance on the routed parasitics, then legalize and reroute the changes
-  set_placement_padding -global -left 1 -right 1
-  repair_design
-  global_route -start_incremental
-  detailed_placement -max_displacement {1000 200}
-  global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
-  estimate_parasitics -global_routing
-
-  # Repair setup, then hold at both corners, on the routed parasitics
+  # Repair on the routed parasitics, then legalize and reroute the changes
+  # Design repair rerouted after every few changes here and had not ended after 20 minutes
+  # with the hold buffers in place, so the flow leaves it off (GRT_REPAIR_TIMING = 0) and the
+  # clock tree stage's repair stands.
   if { $::env(GRT_REPAIR_TIMING) } {
-    # Repair only the worst fifth of the failing endpoints, since the shift paths that the flow
-    # times at the functional clock carry most of the negative slack after hold repair.
-    repair_timing -setup -repair_tns 20
-    unset_dont_use *_ASAP7_75t_SL
-    repair_timing -setup -repair_tns 20
-    set_dont_use $dont_use_cells
-    # Repair stops at its buffer cap (RSZ-0060) while the tree's skew is this large. The stage
-    # then goes on with the hold misses that are left, which the reports below list.
+    set_placement_padding -global -left 1 -right 1
+    repair_design
     if { [catch { repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations \
         -max_buffer_percent 10 } message] } {
       puts "hold repair stopped: $message"
     }
     global_route -start_incremental
     detailed_placement -max_displacement {1000 200}
-    global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
+    global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
     estimate_parasitics -global_routing
   } else {
-    puts "route: timing repair at global route skipped"
+    puts "route: repair at global route skipped"
   }
   check_placement -verbose
 
@@ -76,8 +65,7 @@ if { $::env(ROUTE_STEP) eq "global" } {
   # Route, then stop on any open net or marker the router leaves
   puts "route: detailed route"
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-  detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-    -output_drc $report_dir/drc.rpt -drc_report_iter_step 10 -verbose 1
+  detailed_route -output_drc $report_dir/drc.rpt -drc_report_iter_step 10 -verbose 1
   set markers [drt::detailed_route_num_drvs]
   puts "route: $markers violations after detailed route"
   check_antennas

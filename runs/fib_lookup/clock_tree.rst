@@ -10,6 +10,16 @@ the root drives the four partition pins, so that the trunk's delay plus the part
 insertion (211.9 ps at SS, 127.7 ps at FF, measured on its extracted database with an ideal
 clock pin) matches the mean register arrival. All clock buffers are then kept from repair.
 
+Runs 13 and 14 gave the chain inputs (``scan_in``) 10% of the period in the flow and func
+modes, because the lo partitions' chain inputs missed setup by up to 53 ps from the west edge.
+Sign-off's sdc check then failed on a clean checkout::
+
+   fail input_delay/func: scan_in[0], scan_in[1], scan_in[2] and 5 more: [0, 0.094] ns as written at SS (min at most 0, max at least 0.4705)
+
+The locked limits ask for half the period there, so the change was reverted. The chain input
+paths into the lo partitions stay open, and the figures below are from the reverted
+constraints.
+
 Figures of run 14 (placement of run 13, ``make -C flow fib_lookup-cts``)::
 
    slow: registers mean 682.2 ps, partition pins 471.6 471.7 471.5 471.6 ps, gap 1.3 ps with 211.9 ps inside

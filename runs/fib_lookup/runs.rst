@@ -204,7 +204,7 @@ routing, and no DRC count exists yet.
      -
      - Global route
    * - 13
-     - Chain inputs at 10% of the period in the flow and func modes
+     - Chain inputs at 10% of the period in the flow and func modes (reverted, see Clock tree)
      - Placement
      - +2.9
      - +26.8
