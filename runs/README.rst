@@ -108,21 +108,21 @@ estimates. Area is standard-cell area without taps, fill and memories, where the
      -
      - 12,082 cells
    * - fib_lookup 13
-     - Detailed placement, chain inputs at 10% at the functional clock
+     - Detailed placement, chain inputs at 10% at the functional clock (reverted)
      - +2.9 (+26.8 functional)
      - 0
      - +9.5
      -
      -
      - 12,071 cells
-   * - fib_lookup 14
+   * - fib_lookup 15
      - Clock tree, hold repair stopped at its cap
-     - -123.9 (-44.1 functional)
-     - -92,483
-     - -53.4
+     - -121.8 (-53.4 functional)
+     - -127,423
+     - -79.5
      -
      -
-     - 20,135 cells
+     - 20,153 cells
 
 Block run 10 (stations moved into boxes in the band after global placement) placed at
 -72.6 ps and its global route was stopped unfinished after 29 minutes; the change was

@@ -28,7 +28,7 @@ Figures of run 14 (placement of run 13, ``make -C flow fib_lookup-cts``)::
    clock clk at fast: 3510 registers, mean 414.5 ps, 397.2 to 476.1 ps, 346 port registers 410.6 to 476.1 ps
 
 The trunk to the partitions is balanced within 1.3 ps at SS and 5.1 ps at FF. The register tree
-is not. Its insertion is large, and its arrivals spread over 131 ps at SS and 79 ps at FF.
+is not. Its insertion is large, and its arrivals spread over 131 ps at SS and 79 ps at FF (158 ps and 112 ps in run 15 below).
 
 Insertion and skew
 ------------------
@@ -80,6 +80,41 @@ what is left:
 
 The setup TNS after repair (-92.5 ns) comes from the shift paths, which the flow times at the
 functional clock and which now carry the hold buffers.
+
+Run 15 repeats run 14 with the chain inputs back at half the period, on the placement of run
+11 (the same constraints, so the same placement). Its figures stand for the committed flow::
+
+   slow: registers mean 689.3 ps, partition pins 472.3 472.3 472.2 472.2 ps, gap -5.2 ps with 211.9 ps inside
+   fast: registers mean 418.6 ps, partition pins 282.0 282.0 281.9 282.0 ps, gap -8.9 ps with 127.7 ps inside
+   clock clk at slow: 3510 registers, mean 689.3 ps, 665.8 to 824.1 ps, 346 port registers 678.5 to 816.0 ps
+   clock clk at fast: 3510 registers, mean 418.6 ps, 398.6 to 510.8 ps, 346 port registers 411.8 to 501.8 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, run 15
+     - Before repair
+     - After repair
+   * - Setup WNS, slow, flow mode (ps)
+     - -242.9
+     - -121.8
+   * - Setup WNS, slow, functional (ps)
+     -
+     - -53.4
+   * - Hold WNS, slow (ps)
+     - -155.1
+     - -82.8
+   * - Hold WNS, fast (ps)
+     - -114.0
+     - -79.5
+   * - Hold buffers
+     -
+     - 7,168 (cap reached)
+   * - Cells
+     - 12,082
+     - 20,153
+
+The worst functional paths are the chain inputs into the lo partitions (-53.4 ps).
 
 Open points
 -----------

@@ -223,3 +223,13 @@ routing, and no DRC count exists yet.
      -
      - 20,135
      - Clock tree
+   * - 15
+     - Run 14 with the chain inputs back at half the period
+     - Clock tree
+     - -121.8
+     - -53.4
+     - -127,423
+     - -79.5
+     -
+     - 20,153
+     - Clock tree

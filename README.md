@@ -24,19 +24,19 @@ routing uses estimated parasitics and the memories' typical-only views, so it is
 | Partition hold at FF, 8 ps | slack at least 0 | +27.1 ps (routed, signed off) | trie_segment run 9 |
 | Block setup at SS, placed | worst slack no worse than -47 ps (placement target) | -5.3 ps (+9.9 ps functional) | fib_lookup run 11 |
 | Block global route | no overflow | 0 overflows (-48.5 ps functional, ideal clocks) | fib_lookup run 12 |
-| Block setup at SS after the clock tree, functional | slack at least 0 | -44.1 ps, with chain inputs at 10% of the period (since reverted) | fib_lookup run 14 |
-| Block hold at FF after the clock tree | slack at least 0 | -53.4 ps (hold repair stopped at its cap of 7,163 buffers) | fib_lookup run 14 |
-| Block clock tree | partitions balanced to the register tree | trunk within 1.3 ps (SS) and 5.1 ps (FF); registers 660 to 791 ps at SS | fib_lookup run 14 |
+| Block setup at SS after the clock tree, functional | slack at least 0 | -53.4 ps (chain inputs into the lo partitions) | fib_lookup run 15 |
+| Block hold at FF after the clock tree | slack at least 0 | -79.5 ps (hold repair stopped at its cap of 7,168 buffers) | fib_lookup run 15 |
+| Block clock tree | partitions balanced to the register tree | trunk within 5.2 ps (SS) and 8.9 ps (FF); registers 666 to 824 ps at SS | fib_lookup run 15 |
 | Block detailed route, GDS and sign-off | routed without DRC errors, SIGNOFF PASS | not reached | |
 | Static IR drop, partition share | at most 0.5% | 0.256% VDD, 0.404% VSS | trie_segment run 9 |
 | Static IR drop, block share | at most 2.5% | not run | |
-| SLVT share | at most 32% of cells | partition 0.0% (routed), block 0.2% (clock tree) | runs/targets/targets.rst; fib_lookup run 14 |
+| SLVT share | at most 32% of cells | partition 0.0% (routed), block 0.3% (clock tree) | runs/targets/targets.rst; fib_lookup run 15 |
 | Partition utilization | 53% | 53.8% placed with scan, 56.1% routed | runs/targets/targets.rst |
 | Partition outline | about 2:1 | 168.048 x 83.160 um (2.02:1) | trie_segment run 4 |
 | Block outline | about 2:1 | 450.036 x 224.910 um (2.001:1) | runs/targets/targets.rst |
 | Gaps between partitions | at most 12 um | spine 10.8 um, column gap 2.16 um | runs/targets/targets.rst |
 | Partition cells (estimate 22,000) | estimate | 4,942 at first synthesis | trie_segment run 1 |
-| Block's own cells (estimate 12,000) | estimate | 9,198 at synthesis, 12,082 placed, 20,135 after hold repair | fib_lookup runs 11 and 14 |
+| Block's own cells (estimate 12,000) | estimate | 9,198 at synthesis, 12,082 placed, 20,153 after hold repair | fib_lookup runs 11 and 15 |
 | Coverage | 90% of lines and branches | block 99.5% and 98.7%, partition 100% | runs/function/bench_and_mutants.rst |
 | Mutants | 26 of 30, 14 of 20 in control | block 28 and 18, partition 27 and 19 | runs/function/bench_and_mutants.rst |
 | Flat timing, four partitions | every port group met | every group met at SS and FF in both modes (placed block); block paths -97.2 ps at SS | runs/flat_timing/placed_block.rst |
@@ -77,7 +77,7 @@ Closed:
 
 Open:
 
-* The block's register tree spreads its arrivals over 131 ps at SS, and hold repair stops at
+* The block's register tree spreads its arrivals over 158 ps at SS, and hold repair stops at
   its buffer cap (runs/fib_lookup/clock_tree.rst). The tree needs its gated branches balanced at
   both corners before hold can close.
 * Block detailed routing, fill, GDS, the full block sign-off (its power and ir checks are the
