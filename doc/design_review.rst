@@ -120,7 +120,7 @@ after reset.
      - The long buses run in the south band and reach the spine over the lower partitions on
        M7. The spine carries only the hops and the pin connections, 72 signals at that cut.
      - Block global route, with the congestion map
-     - At placement the spine cut used 322 of 503 usable tracks (block run 4). The station RTL overflows at global route (block run 8, open)
+     - Done, global route without overflow (block run 12). The spine cut carries 36, 50 and 41 nets on M2, M4 and M6 against 209, 168 and 126 usable tracks, after the port registers were fixed below their pins and M7 was opened over the partitions
    * - DR-11
      - The partition was sized for 22,000 cells, while a bottom-up count gives 5,000 to 8,000.
        At 8,000 cells a 190 x 95 um partition would be about 40% utilized.
