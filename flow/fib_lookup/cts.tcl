@@ -21,7 +21,7 @@ set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set delay_buffer BUFx4_ASAP7_75t_L
 set partition_latency $::env(PARTITION_LATENCY_PS)
 set stage_delay 24.0
-set memory_lead 50.0
+set memory_advance 50.0
 
 proc um { value } {
   return [ord::dbu_to_microns $value]
@@ -277,8 +277,8 @@ estimate_parasitics -placement
 # half a delay stage.
 set branches [list \
   partitions [list trunk_entry $partition_pins [dict get $partition_latency slow]] \
-  east_memories [list east_entry $east_memories $memory_lead] \
-  west_memories [list west_entry $west_memories $memory_lead]]
+  east_memories [list east_entry $east_memories $memory_advance] \
+  west_memories [list west_entry $west_memories $memory_advance]]
 set stages 0
 for { set pass 0 } { 1 } { incr pass } {
   set register [register_arrival slow]

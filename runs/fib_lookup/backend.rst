@@ -114,3 +114,79 @@ paths to gate enables see that skew. The register spread comes from about 80 reg
 the east column, which the builder reaches through one BUFx24 over long wires, up to 85 ps
 after the 90th percentile. The hold buffers feed flops and logic all over the block, many
 of them on scan links, which the flow times at the functional clock.
+
+Routing
+-------
+
+Global routing uses the layers of the global route record: signals on M2 to M7, the clock
+on M4 to M7, and M8 given to the router with no capacity, so that M7 stays open over the
+partitions. It converged with no overflow in 2 min 10 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Usage
+     - Overflow
+   * - M2
+     - 22.5%
+     - 0
+   * - M3
+     - 14.2%
+     - 0
+   * - M4
+     - 10.1%
+     - 0
+   * - M5
+     - 10.5%
+     - 0
+   * - M6
+     - 8.2%
+     - 0
+   * - M7
+     - 5.8%
+     - 0
+
+On the global-route parasitics, setup fell from -75.5 ps to -309.8 ps. The worst paths end at
+the next-hop map's address pins, whose nets leave the map's west edge into the pin column
+and take a long detour there::
+
+    _08618_/Y (OA21x2_ASAP7_75t_L)                               1347.2
+    u_nexthop_map.u_memory.u_macro/addr_in[4] (fakeram7_256x34)  1842.3   slew 1112.5
+                                                                 -309.8   slack (VIOLATED)
+
+Design repair found 110 slew violations and buffered 104 nets. Setup repair at this stage then took about 25 minutes
+to reach -110.4 ps, and hold repair had not ended after a further 17 minutes with 505
+endpoints, so the stage now runs without timing repair by default. Without it the stage took
+8.2 minutes and ended at -203.4 ps of setup (TNS -7.9 ns) and -8.2 ps of hold at the fast
+corner, with 19,462 cells. Slew violations remain at the read-back registers and on a few
+nets near the pin column (worst 479 ps against the 320 ps limit). The kit has no antenna
+rules, so repair and check found nothing.
+
+Detailed routing did not finish. Its first iteration reached 40% of the die in 33 minutes at
+10.4 GB with 1,092 markers, and the run was ended 36 minutes in, before its next progress
+report. No DRC count, final database, SPEF or routed stream exists from this pass.
+
+The stream script was run on a DEF of the global-route database. It merged the kit's cells
+and the partition's own stream (4 copies, 7.66 million shapes), left the memories as empty
+cells, and counted the block's own grid and vias on every layer from M1 to M9 and V1 to V8.
+Given five copies to expect, or no pattern for empty cells, it failed as it should. The via
+check compares the technology vias used by the DEF's signal routes with those streamed, and
+has not yet met a routed DEF.
+
+Run times
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Minutes
+   * - Clock tree, repair and reports
+     - 8.2
+   * - Global route without timing repair
+     - 8.2
+   * - Global route with setup repair only
+     - about 35
+   * - Detailed route
+     - stopped after 36
