@@ -116,6 +116,16 @@ Run 15 repeats run 14 with the chain inputs back at half the period, on the plac
 
 The worst functional paths are the chain inputs into the lo partitions (-53.4 ps).
 
+Global route of run 15 (run 16) again has no overflow. Without repair at global route,
+functional setup falls to -210.8 ps at SS, on the read-back select into ``reg_rdata``, where
+one buffer drives a 46 fF wire in 297 ps::
+
+   place5225/Y (BUFx6f_ASAP7_75t_R)     46.3 fF   68.7   1550.3
+   place5224/Y (BUFx6f_ASAP7_75t_R)      1.2 fF  297.2   1847.6
+   u_update_unit.reg_rdata[44]$_DFF_P_/D                 -210.8 slack (VIOLATED)
+
+Hold at FF is -80.1 ps.
+
 Open points
 -----------
 

@@ -233,3 +233,13 @@ routing, and no DRC count exists yet.
      -
      - 20,153
      - Clock tree
+   * - 16
+     - Global route of run 15, no repair
+     - Global route
+     - -331.7
+     - -210.8
+     - -364,844
+     - -80.1
+     - 0
+     - 20,153
+     - Clock tree

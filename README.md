@@ -27,6 +27,7 @@ routing uses estimated parasitics and the memories' typical-only views, so it is
 | Block setup at SS after the clock tree, functional | slack at least 0 | -53.4 ps (chain inputs into the lo partitions) | fib_lookup run 15 |
 | Block hold at FF after the clock tree | slack at least 0 | -79.5 ps (hold repair stopped at its cap of 7,168 buffers) | fib_lookup run 15 |
 | Block clock tree | partitions balanced to the register tree | trunk within 5.2 ps (SS) and 8.9 ps (FF); registers 666 to 824 ps at SS | fib_lookup run 15 |
+| Block setup at SS at global route, functional, no repair | slack at least 0 | -210.8 ps (read-back select into `reg_rdata`), 0 overflows | fib_lookup run 16 |
 | Block detailed route, GDS and sign-off | routed without DRC errors, SIGNOFF PASS | not reached | |
 | Static IR drop, partition share | at most 0.5% | 0.256% VDD, 0.404% VSS | trie_segment run 9 |
 | Static IR drop, block share | at most 2.5% | not run | |
