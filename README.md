@@ -13,7 +13,7 @@ The trie segment `trie_segment` is a hardened partition placed four times in the
 
 ## Targets and results
 
-Figures come from commits up to c5192ab and the runs they name (runs/README.rst gathers them). Timing before
+Figures come from commits up to 9e0e6c2 and the runs they name (runs/README.rst gathers them). Timing before
 routing uses estimated parasitics and the memories' typical-only views, so it is an estimate.
 
 | Target | Specification | Measured | Run |
