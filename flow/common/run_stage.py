@@ -65,7 +65,7 @@ def main():
         os.remove(args.stamp)
     os.makedirs(os.path.dirname(os.path.abspath(args.log)), exist_ok=True)
     start = time.time()
-    with open(args.log, "w") as log:
+    with open(args.log, "w", buffering=1) as log:
         process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
                                    text=True, errors="replace")
         for line in process.stdout:

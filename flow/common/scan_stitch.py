@@ -23,6 +23,10 @@ parser.add_argument("--scan-out", default="scan_out", help="bus of chain outputs
 parser.add_argument("--keep-off-ends", nargs="*", default=["rst_n"], metavar="PORT",
                     help="inputs whose first register must not start or end a chain")
 parser.add_argument("--buffer", default="BUFx2_ASAP7_75t_L", help="buffer for an output tied without one")
+parser.add_argument("--order", choices=("serpentine", "clock-groups"), default="serpentine",
+                    help="serpentine by location, or the flops of each clock gate kept together")
+parser.add_argument("--partition-position", choices=("first", "nearest"), default="first",
+                    help="a partition's chain ahead of this level's flops, or between the flops nearest its pins")
 args = parser.parse_args()
 
 
@@ -146,7 +150,8 @@ if len(inputs) != len(outputs) or not inputs:
 entries = []
 for port in inputs:
     net, sinks = follow_buffers(port.getNet())
-    entry = {"port": port.getName(), "net": net, "through": None, "point": centre(port.getBBox())}
+    entry = {"port": port.getName(), "net": net, "through": None, "point": centre(port.getBBox()),
+             "port_net": net, "partition_in": None, "partition_out": None}
     for sink in sinks:
         inst = sink.getInst()
         match = re.fullmatch(re.escape(args.scan_in) + r"\[(\d+)\]", sink.getMTerm().getName())
@@ -156,6 +161,9 @@ for port in inputs:
             entry["through"] = f"{plain(inst.getName())}/{partition_out}"
             entry["net"] = output_net(inst, partition_out)
             entry["point"] = centre(iterm.getBBox())
+            entry["partition_in"] = sink
+            entry["partition_out"] = iterm
+            entry["in_point"] = centre(sink.getBBox())
     entries.append(entry)
 
 # Find the tie behind each chain output
@@ -225,6 +233,44 @@ if flops:
     print(f"scan_stitch: serpentine of {bands} bands, {band_height / block.getDbUnitsPerMicron():.1f} um each",
           flush=True)
 
+
+# Clock group of a flop: the clock gate or other cell that drives its clock pin, through buffers
+def clock_group(flop):
+    net = flop.findITerm("CLK").getNet()
+    if net is None:
+        return ""
+    start = driver(net)
+    while start is not None and is_buffer(start.getInst()):
+        upstream = start.getInst().findITerm("A").getNet()
+        start = driver(upstream) if upstream is not None else None
+    if start is None:
+        return net.getName()
+    return start.getInst().getName()
+
+
+# Keep the flops of each clock group together
+# Neighbours behind different clock gates sit on different branches of the tree, and the
+# skew between branches makes the shift path a hold miss. Groups follow the serpentine by
+# their mean rank, and each group is walked from the flop nearest the previous group's end.
+if flops and args.order == "clock-groups":
+    rank = {flop.getName(): index for index, flop in enumerate(order)}
+    groups = {}
+    for flop in order:
+        groups.setdefault(clock_group(flop), []).append(flop)
+    ordered_groups = sorted(groups.values(), key=lambda members: sum(rank[f.getName()] for f in members) / len(members))
+    order = []
+    previous = None
+    for members in ordered_groups:
+        left = list(members)
+        current = previous if previous is not None else points[left[0].getName()]
+        while left:
+            nearest = min(range(len(left)), key=lambda index: distance(current, points[left[index].getName()]))
+            flop = left.pop(nearest)
+            order.append(flop)
+            current = points[flop.getName()]
+        previous = current
+    print(f"scan_stitch: {len(groups)} clock groups kept together", flush=True)
+
 # Cut the serpentine into equal segments
 count = len(inputs)
 segments = []
@@ -235,14 +281,53 @@ for index in range(count):
     start += size
 
 
+# Where a partition's chain goes into a list of flops: after the flop at the returned index,
+# where it adds the least wire, and that wire. A flop of this level stays at each end, so
+# that the chain's ports meet flops of their own rather than the partition's pins.
+def insertion(members, entry, exit_point):
+    stations = [entry["port_point"]] + [points[flop.getName()] for flop in members] + [exit_point]
+    if len(members) < 2:
+        fail(f"a chain of {len(members)} flops cannot hold {entry['through']} between two of them")
+    best = None
+    for index in range(1, len(stations) - 2):
+        added = (distance(stations[index], entry["in_point"]) + distance(entry["point"], stations[index + 1])
+                 - distance(stations[index], stations[index + 1]))
+        if best is None or added < best[1]:
+            best = (index - 1, added)
+    return best
+
+
+nearest_partition = args.partition_position == "nearest"
+for entry, port in zip(entries, inputs):
+    entry["port_point"] = centre(port.getBBox())
+    if nearest_partition and entry["through"]:
+        entry["start_point"] = entry["port_point"]
+    else:
+        entry["start_point"] = entry["point"]
+
+
+# Wire of a chain from its port through its flops to its exit, with a partition's chain
+# inserted where it adds least
+def path_wire(members, entry, exit_point):
+    stations = [entry["port_point"]] + [points[flop.getName()] for flop in members] + [exit_point]
+    wire = sum(distance(a, b) for a, b in zip(stations, stations[1:]))
+    return wire + insertion(members, entry, exit_point)[1]
+
+
 # Give each chain the segment and direction that shorten its entry and exit wires
 def cost(segment, chain):
+    entry = entries[chain]
+    exit_point = exits[chain]["point"]
+    if nearest_partition and entry["through"]:
+        forward = path_wire(segment, entry, exit_point)
+        backward = path_wire(list(reversed(segment)), entry, exit_point)
+        return min(forward, backward), backward < forward
     if not segment:
-        return distance(entries[chain]["point"], exits[chain]["point"]), False
+        return distance(entry["start_point"], exit_point), False
     head = points[segment[0].getName()]
     tail = points[segment[-1].getName()]
-    forward = distance(entries[chain]["point"], head) + distance(tail, exits[chain]["point"])
-    backward = distance(entries[chain]["point"], tail) + distance(head, exits[chain]["point"])
+    forward = distance(entry["start_point"], head) + distance(tail, exit_point)
+    backward = distance(entry["start_point"], tail) + distance(head, exit_point)
     return min(forward, backward), backward < forward
 
 
@@ -281,13 +366,27 @@ for chain, members in enumerate(chains):
     wire = 0.0
     longest = 0.0
     previous = entry["point"]
-    for flop in members:
-        flop.findITerm("SI").connect(net)
-        net = output_net(flop, "QN")
-        hop = distance(previous, points[flop.getName()])
+    stations = list(members)
+    if nearest_partition and entry["through"]:
+        # The partition's chain input leaves the port's net and takes the flop ahead of it
+        after = insertion(members, entry, exit_["point"])[0]
+        stations.insert(after + 1, entry)
+        net = entry["port_net"]
+        previous = entry["port_point"]
+        entry["partition_in"].disconnect()
+    for station in stations:
+        if station is entry:
+            entry["partition_in"].connect(net)
+            net = entry["net"]
+            hop = distance(previous, entry["in_point"])
+            previous = entry["point"]
+        else:
+            station.findITerm("SI").connect(net)
+            net = output_net(station, "QN")
+            hop = distance(previous, points[station.getName()])
+            previous = points[station.getName()]
         wire += hop
         longest = max(longest, hop)
-        previous = points[flop.getName()]
     wire += distance(previous, exit_["point"])
 
     # Hand the output from its tie to the chain
@@ -311,10 +410,17 @@ for chain, members in enumerate(chains):
     # Remove the tie and buffers left without loads
     remove_dead(dead)
 
-    tokens = [entry["port"]] + ([entry["through"]] if entry["through"] else [])
-    tokens += [plain(flop.getName()) for flop in members] + [exit_["port"]]
+    if nearest_partition and entry["through"]:
+        tokens = [entry["port"]] + [entry["through"] if station is entry else plain(station.getName())
+                                    for station in stations] + [exit_["port"]]
+    else:
+        tokens = [entry["port"]] + ([entry["through"]] if entry["through"] else [])
+        tokens += [plain(flop.getName()) for flop in members] + [exit_["port"]]
     lines.append(" ".join(tokens))
-    through = f" after {entry['through']}" if entry["through"] else ""
+    if nearest_partition and entry["through"]:
+        through = f" with {entry['through']} after {stations.index(entry)} of them"
+    else:
+        through = f" after {entry['through']}" if entry["through"] else ""
     print(f"scan_stitch: chain {chain} {entry['port']} -> {exit_['port']}: {len(members)} flops{through}, "
           f"{wire / dbu:.0f} um of shift wire, longest hop {longest / dbu:.1f} um", flush=True)
 

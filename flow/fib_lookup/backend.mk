@@ -11,12 +11,14 @@ FL_BACKEND_PLACE := $(if $(filter $(FL_BUILD)/4_place_detail.odb,$(FL_BACKEND_IN
 # Settings of the clock tree and routing
 # The partition's insertion is the mean clock arrival at its registers from its clock pin,
 # measured on its extracted final database with the pin driven ideally, as its timing
-# models were written. Hold repair keeps 20 ps, since at the partition's 35 ps nearly every
-# scan link needed buffers and repair stopped at its cap of 7,164 (RSZ-0060).
+# models were written. Hold repair keeps 10 ps. At 20 ps, 2,681 shift links within 10 to
+# 20 ps at FF each took a buffer, and the placement's 3,510 flops brought 7,168 hold buffers
+# (block run 15).
 FL_PARTITION_LATENCY := slow 211.9 fast 127.7
-FL_HOLD_MARGIN := 20
+FL_HOLD_MARGIN := 10
 FL_ALLOW_CONGESTION ?= 0
 FL_GRT_REPAIR_TIMING ?= 0
+FL_GRT_REPAIR_DESIGN ?= 1
 FL_FILL_CELLS := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 FL_BACKEND_SCRIPTS := $(FL_SCRIPTS) common/clock_report.tcl $(FL)/report_timing.tcl $(FL_SDC) $(FL_VIEWS)
 FL_BACKEND_ENV := $(FL_ENV) THREADS=$(THREADS) PARTITION_LATENCY_PS="$(FL_PARTITION_LATENCY)" \
@@ -41,19 +43,21 @@ $(FL)-route-global: $(FL)-cts
 	  --inputs $(FL_BACKEND_SCRIPTS) $(FL)/route_layers.tcl $(FL)/route.tcl $(FL_BUILD_BACKEND)/5_cts.odb \
 	  --outputs $(FL_BUILD_BACKEND)/6_route_global.odb -- \
 	  $(FL_BACKEND_ENV) ALLOW_CONGESTION=$(FL_ALLOW_CONGESTION) GRT_REPAIR_TIMING=$(FL_GRT_REPAIR_TIMING) \
+	    GRT_REPAIR_DESIGN=$(FL_GRT_REPAIR_DESIGN) \
 	    ROUTE_STEP=global INPUT=$(FL_BUILD_BACKEND)/5_cts.odb \
 	    OUTPUT=$(FL_BUILD_BACKEND)/6_route_global.odb REPORT_DIR=$(FL_BACKEND_REPORTS)/route_global \
 	  $(FL_OPENROAD) $(FL)/route.tcl
 
-# Detailed route, on a thread count of its own since it takes most of the flow's time
+# Detailed route, on a thread count of its own since it takes most of the flow's time, and
+# with its output line-buffered so that its progress can be read in the log
 FL_ROUTE_THREADS := 8
 $(FL)-route-detail: $(FL)-route-global
 	@$(STAGE) --name $@ --stamp $(FL_BUILD_BACKEND)/7_route.stamp --log $(FL_BACKEND_LOGS)/7_route.log \
-	  --inputs $(FL_SCRIPTS) $(FL)/route.tcl $(FL_BUILD_BACKEND)/6_route_global.odb \
+	  --inputs $(FL_SCRIPTS) $(FL)/route_detail.tcl $(FL_BUILD_BACKEND)/6_route_global.odb \
 	  --outputs $(FL_BUILD_BACKEND)/7_route.odb -- \
-	  $(FL_BACKEND_ENV) THREADS=$(FL_ROUTE_THREADS) ROUTE_STEP=detail INPUT=$(FL_BUILD_BACKEND)/6_route_global.odb \
+	  $(FL_BACKEND_ENV) THREADS=$(FL_ROUTE_THREADS) INPUT=$(FL_BUILD_BACKEND)/6_route_global.odb \
 	    OUTPUT=$(FL_BUILD_BACKEND)/7_route.odb REPORT_DIR=$(FL_BACKEND_REPORTS)/route_detail \
-	  openroad -no_splash -no_init -exit -threads $(FL_ROUTE_THREADS) $(FL)/route.tcl
+	  stdbuf -oL -eL openroad -no_splash -no_init -exit -threads $(FL_ROUTE_THREADS) $(FL)/route_detail.tcl
 
 # Fill, final database, DEF, netlists and extracted parasitics
 FL_FINAL_FILES := $(addprefix $(FL_BUILD_BACKEND)/,final.odb final.def final.v final_logic.v final.spef)

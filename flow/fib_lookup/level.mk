@@ -55,12 +55,16 @@ $(FL)-place-global: $(FL)-floorplan
 	  $(FL_ENV) $(FL_OPENROAD) $(FL)/place_global.tcl
 
 # Block chains stitched by placement, each through its partitions' chains
+# The flops behind each clock gate stay together, since neighbours on different branches
+# of the tree made 3,025 of the shift links hold misses at FF (block run 15). Each
+# partition's chain sits between two of the block's flops near its pins, so that no chain
+# port drives a partition pin across the die.
 FL_CHAINS := $(FL_BUILD)/scan_chains.txt
 $(FL)-scan: $(FL)-place-global
 	@$(STAGE) --name $@ --stamp $(FL_BUILD)/3_scan.stamp --log $(FL_BUILD)/logs/3_scan.log \
 	  --inputs common/scan_stitch.py $(FL_BUILD)/3_place_global.odb \
 	  --outputs $(FL_BUILD)/3_scan.odb $(FL_CHAINS) -- \
-	  openroad -no_splash -exit -python common/scan_stitch.py \
+	  openroad -no_splash -exit -python common/scan_stitch.py --order clock-groups --partition-position nearest \
 	    $(FL_BUILD)/3_place_global.odb $(FL_BUILD)/3_scan.odb $(FL_CHAINS)
 
 # Repair, legalization and timing repair at both corners

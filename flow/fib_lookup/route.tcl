@@ -24,16 +24,22 @@ if { $::env(ROUTE_STEP) eq "global" } {
   puts "route: at global route, before repair"
   report_corner_slacks
 
-  # Repair on the routed parasitics, then legalize and reroute the changes
-  # Design repair rerouted after every few changes here and had not ended after 20 minutes
-  # with the hold buffers in place, so the flow leaves it off (GRT_REPAIR_TIMING = 0) and the
-  # clock tree stage's repair stands.
-  if { $::env(GRT_REPAIR_TIMING) } {
+  # Design repair on the routed parasitics, then legalize and reroute the changes
+  # Long nets to the partitions' edge pins, routed round their obstructions, broke the slew
+  # limit by up to 500 ps at global route with placement's repair alone (614 pins, block
+  # run 16). Timing repair here rerouted after every few changes and had not ended after
+  # 20 minutes with 7,168 hold buffers in place, so it stays off (GRT_REPAIR_TIMING = 0)
+  # and the clock tree stage's repair stands.
+  if { $::env(GRT_REPAIR_DESIGN) || $::env(GRT_REPAIR_TIMING) } {
     set_placement_padding -global -left 1 -right 1
+    set start [clock seconds]
     repair_design
-    if { [catch { repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations \
-        -max_buffer_percent 10 } message] } {
-      puts "hold repair stopped: $message"
+    puts "route: design repair took [expr { [clock seconds] - $start }] s"
+    if { $::env(GRT_REPAIR_TIMING) } {
+      if { [catch { repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations \
+          -max_buffer_percent 10 } message] } {
+        puts "hold repair stopped: $message"
+      }
     }
     global_route -start_incremental
     detailed_placement -max_displacement {1000 200}
@@ -58,23 +64,5 @@ if { $::env(ROUTE_STEP) eq "global" } {
   report_cell_usage -verbose -file $report_dir/cells.txt
   source $flow_dir/report_timing.tcl
 } else {
-  if { ![grt::have_routes] } {
-    error "route: $::env(INPUT) has no global routes"
-  }
-
-  # Route, then stop on any open net or marker the router leaves
-  puts "route: detailed route"
-  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-  detailed_route -output_drc $report_dir/drc.rpt -drc_report_iter_step 10 -verbose 1
-  set markers [drt::detailed_route_num_drvs]
-  puts "route: $markers violations after detailed route"
-  check_antennas
-  if { ![design_is_routed] } {
-    error "route: nets are left unrouted"
-  }
-  if { $markers > 0 } {
-    error "route: $markers violations left, see $report_dir/drc.rpt"
-  }
-  write_db $::env(OUTPUT)
-  puts "route: wrote $::env(OUTPUT)"
+  error "route: ROUTE_STEP $::env(ROUTE_STEP): detailed routing is route_detail.tcl"
 }

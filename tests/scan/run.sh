@@ -78,6 +78,7 @@ write_netlist() {
 # Swap, stitch and write the netlist of one level
 insert_scan() {
     local level=$1 database=$2
+    shift 2
     if [ ! -f "$database" ]; then
         fail "$level scan insertion: no database $database"
         return 1
@@ -85,7 +86,7 @@ insert_scan() {
     echo "run: $level from $database"
     cp "$database" "$WORK/$level.place_global.odb"
     if ! $OPENROAD -python flow/common/scan_swap.py "$WORK/$level.place_global.odb" "$WORK/$level.swapped.odb" \
-        || ! $OPENROAD -python flow/common/scan_stitch.py "$WORK/$level.swapped.odb" "$WORK/$level.stitched.odb" \
+        || ! $OPENROAD -python flow/common/scan_stitch.py "$@" "$WORK/$level.swapped.odb" "$WORK/$level.stitched.odb" \
             "$WORK/$level.chains" \
         || ! write_netlist "$WORK/$level.stitched.odb" "$WORK/$level.v"; then
         fail "$level scan insertion"
@@ -176,7 +177,9 @@ elif [ "$FINAL" = 1 ]; then
 else
     block_netlist=$WORK/fib_lookup.v
     block_chains=$WORK/fib_lookup.chains
-    insert_scan fib_lookup "${BLOCK_ODB:-build/flow/fib_lookup/3_place_global.odb}"
+    # The block's chains are stitched as its flow stitches them (flow/fib_lookup/level.mk)
+    insert_scan fib_lookup "${BLOCK_ODB:-build/flow/fib_lookup/3_place_global.odb}" \
+        --order clock-groups --partition-position nearest
     block_ready=$?
 fi
 if [ "$block_ready" -eq 0 ]; then
