@@ -17,7 +17,7 @@ FL_BACKEND_PLACE := $(if $(filter $(FL_BUILD)/4_place_detail.odb,$(FL_BACKEND_IN
 FL_PARTITION_LATENCY := slow 211.9 fast 127.7
 FL_HOLD_MARGIN := 10
 FL_ALLOW_CONGESTION ?= 0
-FL_GRT_REPAIR_TIMING ?= 0
+FL_GRT_REPAIR_TIMING ?= 1
 FL_GRT_REPAIR_DESIGN ?= 1
 FL_FILL_CELLS := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 FL_BACKEND_SCRIPTS := $(FL_SCRIPTS) common/clock_report.tcl $(FL)/report_timing.tcl $(FL_SDC) $(FL_VIEWS)
@@ -50,7 +50,7 @@ $(FL)-route-global: $(FL)-cts
 
 # Detailed route, on a thread count of its own since it takes most of the flow's time, and
 # with its output line-buffered so that its progress can be read in the log
-FL_ROUTE_THREADS := 8
+FL_ROUTE_THREADS := 14
 $(FL)-route-detail: $(FL)-route-global
 	@$(STAGE) --name $@ --stamp $(FL_BUILD_BACKEND)/7_route.stamp --log $(FL_BACKEND_LOGS)/7_route.log \
 	  --inputs $(FL_SCRIPTS) $(FL)/route_detail.tcl $(FL_BUILD_BACKEND)/6_route_global.odb \

@@ -33,7 +33,8 @@ FL_SDC := ../constraints/fib_lookup.sdc ../constraints/fib_lookup_scan.sdc
 FL_ENV := env FLOW_HOME=$(FLOW_HOME) FIB_LOOKUP_BUILD=$(FL_BUILD)
 FL_OPENROAD := openroad -no_splash -no_init -exit -threads $(THREADS)
 
-.PHONY: $(FL)-floorplan $(FL)-place-global $(FL)-scan $(FL)-place $(FL)-route $(FL)-check $(FL)-picture
+.PHONY: $(FL)-floorplan $(FL)-place-global $(FL)-scan $(FL)-place $(FL)-route $(FL)-check $(FL)-picture \
+	$(FL)-picture-routed
 
 # Floorplan: partitions, memories, pins, taps and power grid
 $(FL)-floorplan: $(FL)-synth
@@ -91,6 +92,11 @@ ci: $(FL)-check
 $(FL)-picture: $(FL)-route
 	$(FL_ENV) PICTURE_DIR=../runs/fib_lookup QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -no_init -gui -threads 1 $(FL)/picture.tcl
+
+# Routed block picture for the run records
+$(FL)-picture-routed: $(FL)-final
+	$(FL_ENV) PICTURE_DIR=../runs/fib_lookup QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -no_init -gui -threads 1 $(FL)/picture_routed.tcl
 
 # Clock tree, routing, fill and GDS
 include fib_lookup/backend.mk

@@ -27,26 +27,41 @@ if { $::env(ROUTE_STEP) eq "global" } {
   # Design repair on the routed parasitics, then legalize and reroute the changes
   # Long nets to the partitions' edge pins, routed round their obstructions, broke the slew
   # limit by up to 500 ps at global route with placement's repair alone (614 pins, block
-  # run 16). Timing repair here rerouted after every few changes and had not ended after
-  # 20 minutes with 7,168 hold buffers in place, so it stays off (GRT_REPAIR_TIMING = 0)
-  # and the clock tree stage's repair stands.
-  if { $::env(GRT_REPAIR_DESIGN) || $::env(GRT_REPAIR_TIMING) } {
-    set_placement_padding -global -left 1 -right 1
+  # run 16).
+  set_placement_padding -global -left 1 -right 1
+  if { $::env(GRT_REPAIR_DESIGN) } {
     set start [clock seconds]
     repair_design
     puts "route: design repair took [expr { [clock seconds] - $start }] s"
-    if { $::env(GRT_REPAIR_TIMING) } {
-      if { [catch { repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations \
-          -max_buffer_percent 10 } message] } {
-        puts "hold repair stopped: $message"
-      }
-    }
     global_route -start_incremental
     detailed_placement -max_displacement {1000 200}
-    global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+    global_route -end_incremental -congestion_report_file $report_dir/congestion_design.rpt
     estimate_parasitics -global_routing
-  } else {
-    puts "route: repair at global route skipped"
+  }
+
+  # Timing repair on the routed parasitics
+  # Setup is repaired with the test controls held low, as the functional mode holds them:
+  # the flow's own mode times the shift paths at the functional clock, and their misses
+  # (the scan enable's tree, -318 ps) would take the repair's effort. Sign-off times them at
+  # the shift clock. Hold is repaired in the flow's mode, shift paths included. Repair runs
+  # outside an incremental routing session, which stopped with GRT-0228 part way through,
+  # and the changes are legalized and rerouted after it.
+  if { $::env(GRT_REPAIR_TIMING) } {
+    set start [clock seconds]
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    repair_timing -setup -repair_tns 100
+    unset_dont_use *_ASAP7_75t_SL
+    repair_timing -setup -repair_tns 100
+    set_dont_use $dont_use_cells
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    if { [catch { repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations } message] } {
+      puts "hold repair stopped: $message"
+    }
+    puts "route: timing repair took [expr { [clock seconds] - $start }] s"
+    global_route -start_incremental
+    detailed_placement -max_displacement {1000 200}
+    global_route -end_incremental -congestion_report_file $report_dir/congestion_timing.rpt
+    estimate_parasitics -global_routing
   }
   check_placement -verbose
 
