@@ -92,3 +92,76 @@ was not run at global route. The next stage repairs these paths after the clock 
 Run 9's placement had the same scan ports and was not routed.
 
 Not checked here: detailed routing, the clock tree, and parasitics after extraction.
+
+Repair at global route (runs 18 and 19)
+---------------------------------------
+
+Run 16 had no repair at global route. Its 614 slew misses, up to 820 ps against the 320 ps
+limit, lay on nets from the write-bus stations to the partitions' edge pins, routed round
+the partitions' obstructions: one ``INVx1`` drove ``hi_data[37]`` to the two hi partitions
+94 um apart.
+
+Run 18 (commit fdb734d, the chain order of the record Block chain order and hold repair)
+adds ``repair_design`` on the global route's parasitics, then legalizes and reroutes the
+changed nets. It took 394 s and left 53 slew misses, but functional setup stayed at
+-195.5 ps on the read-back select into ``reg_rdata``. That path runs from the select
+register at x = 115 um east to the word multiplexers beside the read stations (x = 350 um)
+and back west to ``reg_rdata`` at x = 9 um, about 580 um in one cycle, and its last net
+(42 fF) alone took 233 ps.
+
+A ``/tmp`` probe on run 18's database then ran ``repair_timing -setup`` in the flow's own
+mode. It spent its effort on the scan enable's tree (-318 ps, timed at the functional clock in
+the flow's mode only) and ended at -90.8 ps in that mode after 105 s. A second probe held
+``scan_en`` and ``test_mode`` low, as the functional mode does, and repaired inside an
+incremental routing session; it stopped after 83 passes with::
+
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (394, 73) usage=65535 limit=3900
+
+Outside the session it ended at -91.7 ps after 82 s. Run 18's detailed route (eight
+threads) ended its first pass after 34.5 minutes with 7,267 violations, and was stopped 9.5
+minutes into its second pass, at 20%, in favour of run 19. Run 19 (commit 66cebc1) makes that the
+flow: design repair, then setup repair with the test controls held low (LVT and RVT, then
+SLVT), then hold repair in the flow's mode with shift paths included, then legalization and
+rerouting of the changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at global route
+     - Run 16
+     - Run 18
+     - Run 19
+   * - Repair
+     - none
+     - design
+     - design, setup, hold
+   * - Overflow
+     - 0
+     - 0
+     - 0
+   * - Setup WNS, slow, functional (ps)
+     - -210.8
+     - -195.5
+     - -70.0
+   * - Hold WNS, slow / fast (ps)
+     - / -80.1
+     - -34.3 / -27.2
+     - +9.9 / -2.2
+   * - Slew misses
+     - 614
+     - 53
+     - 114
+   * - Cells
+     - 20,153
+     - 16,032
+     - 16,286
+   * - Repair time (s)
+     -
+     - 394
+     - 418 + 501
+
+The flow-mode setup figure (-318.0 ps in runs 18 and 19) is the scan enable's tree into
+the flops' ``SE`` pins, timed at the functional clock. Sign-off times it in the shift mode
+at 10 ns. Run 19's worst functional path is again the read-back select (-70.0 ps into
+``reg_rdata[53]``). Its 114 slew misses are on the memory read words into
+``u_read_station.row_word`` (up to 731 ps), which the hold buffers lengthened. Both are open.

@@ -7,8 +7,10 @@ corner. The flow's constraints leave ``scan_en`` and ``test_mode`` free, so the 
 figures count the test inputs at the functional clock. The functional column holds both
 low, as the ``func`` mode does. Partition timing comes from the planning abstract in runs
 1 to 3 and from the partition's placed abstract after that, and memory timing from the
-kit's typical views, so every figure here is an estimate. No run has reached detailed
-routing, and no DRC count exists yet.
+kit's typical views, so every figure here is an estimate. From run 14 on the clocks are
+propagated through the built tree, and from run 18 on the setup figures at global route
+count the scan enable's tree into the flops' ``SE`` pins at the functional clock (-318 ps),
+which sign-off times in the shift mode.
 
 .. list-table::
    :header-rows: 1
@@ -243,3 +245,34 @@ routing, and no DRC count exists yet.
      - 0
      - 20,153
      - Clock tree
+   * - 17
+     - Detailed route of run 16's flow, rerun at commit d065b8c (stopped in its first pass for run 18)
+     - Detailed route
+     -
+     -
+     -
+     -
+     - 0
+     - 20,153
+     - Block chain order and hold repair
+   * - 18
+     - Chains kept by clock gate, partition chains between block flops, hold margin 10 ps,
+       design repair at global route
+     - Global route
+     - -318.0
+     - -195.5
+     - -337,831
+     - -27.2
+     - 0
+     - 16,032
+     - Block chain order and hold repair; Global route
+   * - 19
+     - Run 18 with setup (test controls low) and hold repair at global route
+     - Global route
+     - -318.0
+     - -70.0
+     - -326,293
+     - -2.2
+     - 0
+     - 16,286
+     - Global route
