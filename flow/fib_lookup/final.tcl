@@ -17,6 +17,24 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# Give a net that shares its name with an instance a name of its own
+# The clock tree stage names each buffer it adds and its output net alike, and a Verilog
+# module has one namespace for both, so Yosys refused the netlist. Renaming keeps the wiring.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { [$block findInst $name] ne "NULL" } {
+    set new_name ${name}_net
+    if { [$block findNet $new_name] ne "NULL" } {
+      error "final: cannot rename net $name, $new_name exists"
+    }
+    $net rename $new_name
+    incr renamed
+  }
+}
+puts "final: renamed $renamed nets that shared an instance's name"
+
 # Write the layout before extraction, which drops the router's patches
 write_db $output_dir/final.odb
 write_def $output_dir/final.def

@@ -15,3 +15,4 @@ gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/Names" visible true
 save_image -area $area -width 900 $picture_dir/fib_lookup_routed.png
 puts "picture: wrote $picture_dir/fib_lookup_routed.png"
+exit
