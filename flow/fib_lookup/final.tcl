@@ -17,6 +17,39 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+set block [ord::get_db_block]
+
+# Widen the cut pitch of the grid's V6 via arrays
+# The floorplan's stacked M2 to M7 connection has no -cut_pitch, so its V6 arrays put their
+# 32 nm cuts 34 nm apart, and the deck wants 45 nm (V6.S.1-2-3, 24,084 markers at sign-off in
+# block run 19). Each such via keeps its pad sizes and takes as many cuts as fit at 46 nm
+# spacing, centred, so no shape grows and the routed wiring stays clean.
+set min_spacing 46
+set fixed_vias 0
+foreach via [$block getVias] {
+  if { ![$via hasParams] } {
+    continue
+  }
+  set params [$via getViaParams]
+  if { [[$params getCutLayer] getName] ne "V6" || [$params getXCutSpacing] >= $min_spacing } {
+    continue
+  }
+  set cut [$params getXCutSize]
+  set columns [$params getNumCutCols]
+  set width [expr { $columns * $cut + ($columns - 1) * [$params getXCutSpacing] }]
+  set new_columns [expr { max(1, ($width + $min_spacing) / ($cut + $min_spacing)) }]
+  set new_width [expr { $new_columns * $cut + ($new_columns - 1) * $min_spacing }]
+  set grow [expr { ($width - $new_width) / 2 }]
+  $params setNumCutCols $new_columns
+  $params setXCutSpacing $min_spacing
+  $params setXBottomEnclosure [expr { [$params getXBottomEnclosure] + $grow }]
+  $params setXTopEnclosure [expr { [$params getXTopEnclosure] + $grow }]
+  $via setViaParams $params
+  puts "final: [$via getName] now has $new_columns cuts at $min_spacing nm spacing, $columns before"
+  incr fixed_vias
+}
+puts "final: $fixed_vias grid via arrays widened"
+
 # Give a net that shares its name with an instance a name of its own
 # The clock tree stage names each buffer it adds and its output net alike, and a Verilog
 # module has one namespace for both, so Yosys refused the netlist. Renaming keeps the wiring.
