@@ -6,7 +6,7 @@ SIGNOFF_CORES ?= 8
 OUT := build/signoff-runs
 
 .PHONY: help ci ci-model ci-function ci-flow model-check tb-data bench mutants early place-partition place-block checks \
-	bench-levels6 xcheck scan-check flat-timing targets layout signoff clean
+	bench-levels6 xcheck scan-check flat-timing wells targets layout signoff clean
 
 help:
 	@echo "make ci            the continuous-integration test (README)"
@@ -65,6 +65,9 @@ flat-timing:
 	  PARTITION_NETLIST=build/flow/trie_segment/final.v PARTITION_SPEF=build/flow/trie_segment/final.spef \
 	  bash tests/flat_timing/run.sh
 
+wells:
+	bash tests/wells/run.sh
+
 targets:
 	bash tests/targets/run.sh --bench $(OUT)/fib_lookup/bench/run.test=workload.log
 
@@ -75,7 +78,7 @@ signoff: layout
 	for config in trie_segment fib_lookup; do \
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) --out $(OUT)/$$config || status=1; \
 	done; \
-	for check in targets xcheck scan-check flat-timing; do \
+	for check in targets xcheck scan-check flat-timing wells; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	echo "signoff: $$( [ $$status = 0 ] && echo every step passed || echo a step failed, see above)"; \

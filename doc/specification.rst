@@ -696,6 +696,50 @@ Every group has slack at both corners. The block's own worst hold slack in that 
 -22.2 ps at FF, on the write bus into the next-hop map's data pins, which hold repair at the
 block's clock tree stage must cover.
 
+The first flat run on the routed block (block run 19, commit 66cebc1 with the final stage of
+commit e71aa96; the V6 via change of commit 9d5f04f touches only the grid) timed the block's final netlist and SPEF with the routed partition's netlist
+and SPEF in all four places, the clock propagated from the ``clk`` port through both levels'
+trees, at SS and FF in both modes. Its worst slack for each port group, setup at SS and hold
+at FF in the ``func`` mode, stands against the first budget above:
+
+.. list-table:: First flat slack on the routed block, SS setup and FF hold (ps)
+   :header-rows: 1
+
+   * - Port group
+     - ``u_dst_hi``
+     - ``u_dst_lo``
+     - ``u_src_hi``
+     - ``u_src_lo``
+   * - Lookup in
+     - 202.0 / 128.8
+     - 248.7 / 102.6
+     - 119.0 / 123.8
+     - 236.0 / 96.9
+   * - Write bus
+     - 153.4 / 84.4
+     - 232.8 / 101.9
+     - 153.8 / 83.9
+     - 233.4 / 93.4
+   * - Read-back
+     - 501.2 / -9.6
+     - 473.5 / -37.2
+     - 468.8 / -3.0
+     - 471.6 / -17.7
+   * - Lookup out
+     - 310.0 / 114.4
+     - 43.0 / -8.7
+     - 347.8 / 115.2
+     - 543.8 / -6.4
+
+Setup holds in every group with at least 43 ps. Hold misses in the read-back group of every
+instance (up to -37.2 ps) and in the lo instances' lookup outputs (up to -8.7 ps). At FF the
+lo instances' port registers are clocked at 410.5 ps (``u_dst_lo``) and 411.2 ps
+(``u_src_lo``) on average, against 424.1 ps and 424.5 ps for the block registers across their
+ports, so their outputs reach block registers early, and the read-back words leave the
+partition straight from its registers. The one rebudget comes with closure: the read-back and lookup
+out groups need hold at the block side, and their setup slack (at least 43 ps, and 469 ps in
+the read-back group) leaves room for it.
+
 Power
 -----
 

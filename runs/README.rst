@@ -123,6 +123,22 @@ estimates. Area is standard-cell area without taps, fill and memories, where the
      -
      -
      - 20,153 cells
+   * - fib_lookup 18
+     - Global route, chains kept by clock gate, design repair
+     - -318.0 (-195.5 functional)
+     - -337,831
+     - -27.2
+     - 0
+     -
+     - 16,032 cells
+   * - fib_lookup 19
+     - Routed, GDS, full sign-off (open: timing, clocks, slew, IR drop, DRC, n-well taps)
+     - -44.6 functional (sign-off)
+     - -99.6 functional
+     - -18.6 (sign-off), -37.2 (flat)
+     - 0
+     - 0 (router); deck: see fib_lookup/routed.rst
+     - 16,286 cells
 
 Block run 10 (stations moved into boxes in the band after global placement) placed at
 -72.6 ps and its global route was stopped unfinished after 29 minutes; the change was
@@ -132,4 +148,5 @@ Other records: ``function/bench_and_mutants.rst`` (bench, coverage and mutants a
 levels), ``flat_timing/first_flat.rst`` and ``flat_timing/placed_block.rst`` (flat timing of the
 block with four partition instances), ``scan/final_shift.rst`` (scan shift on final netlists),
 ``targets/targets.rst`` (targets outside sign-off), and for the block
-``fib_lookup/global_route.rst`` and ``fib_lookup/clock_tree.rst``.
+``fib_lookup/global_route.rst``, ``fib_lookup/clock_tree.rst``, ``fib_lookup/scan_order.rst``
+and ``fib_lookup/routed.rst``.

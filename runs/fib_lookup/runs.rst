@@ -276,3 +276,13 @@ which sign-off times in the shift mode.
      - 0
      - 16,286
      - Global route
+   * - 19
+     - Detailed route, fill, extraction and stream of run 19, full sign-off
+     - Routed
+     - -294.8
+     - -44.6
+     - -218,417
+     - -18.6
+     - 0
+     - 16,286
+     - Block routed, streamed and signed off

@@ -1,0 +1,95 @@
+Block routed, streamed and signed off (run 19)
+=============================================
+
+Run 19 is the block's first pass from RTL to GDS with the full sign-off. Its stages are
+``make -C flow fib_lookup-gds``: the placement and clock tree of run 18 (record Block chain
+order and hold repair), global route with repair (commit 66cebc1, record Global route), then
+detailed route, fill, extraction and stream. The final stage is that of commit 9d5f04f (net
+renaming and the V6 via arrays, below).
+
+.. image:: fib_lookup_routed.png
+   :alt: Routed block: signals cross the lower partitions on M7, the band and the east column carry the rest
+
+Detailed route
+--------------
+
+``route_detail.tcl`` at 14 threads took 81.2 minutes (peak 16.8 GB) and left no violation::
+
+   [INFO DRT-0199]   Number of violations = 7406.     (first pass, 21.5 minutes)
+   [INFO DRT-0199]   Number of violations = 781.
+   [INFO DRT-0199]   Number of violations = 490.
+   [INFO DRT-0199]   Number of violations = 29.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.        (21st pass)
+   route: 0 violations after detailed route
+
+The first pass's 7,406 markers were mostly on M2 (1,365 end-of-line keep-outs, 897 rechecks,
+526 shorts). Wire length is 388,817 um with 198,124 vias. Run 18's detailed route at eight
+threads had taken 34.5 minutes over its first pass.
+
+Final stage
+-----------
+
+Sign-off's first run on this layout stopped seven checks with one Yosys error::
+
+   ERROR: Cannot add cell `\clk_balance_0' because a signal with the same name was already created
+
+The clock tree stage names each buffer that it adds and its output net alike, and a Verilog
+module has one namespace for both. Extraction had also left those 294 nets without
+parasitics, so the final stage read functional setup as -143.9 ps and hold as -106.5 ps at
+SS. ``final.tcl`` now renames such nets (``NAME_net``); with the clock nets extracted, the
+same layout reads -44.6 ps and -19.3 ps.
+
+The same run's deck found 24,084 ``V6.S.1-2-3`` markers (V6 cuts 34 nm apart against 45 nm)
+in the grid's stacked M2 to M7 vias, whose ``add_pdn_connect`` has no ``-cut_pitch``. The
+final stage now gives such a via as many cuts as fit at 46 nm within the same pads (6 in
+place of 8), so no shape grows. The floorplan's grid needs the same pitch at the next
+floorplan run.
+
+Figures
+-------
+
+Flow report at the final stage (``reports/final``, extracted, both corners loaded)::
+
+   timing: slow  setup WNS   -294.8 ps  TNS  -218416.9 ps  hold WNS    -19.3 ps
+   timing: fast  setup WNS      8.5 ps  TNS        0.0 ps  hold WNS    -18.6 ps
+   timing: cells 16286, SLVT 60 (0.4%)
+   timing: func  setup WNS    -44.6 ps
+   clock clk at slow: 3510 registers, mean 693.7 ps, 651.8 to 834.6 ps, 346 port registers 651.8 to 803.1 ps
+   clock clk at fast: 3510 registers, mean 427.8 ps, 399.2 to 513.6 ps, 346 port registers 420.5 to 493.2 ps
+
+The flow-mode setup figure is the scan enable's tree timed at the functional clock, which
+sign-off times in the shift mode.
+
+Sign-off
+--------
+
+SIGNOFF_RESULTS
+
+Flat timing
+-----------
+
+``make flat-timing`` (``tests/flat_timing/run.sh``) on the routed netlists and SPEF of both
+levels, at SS and FF, in both modes, took about 50 s a corner. Every driver of all four
+partition copies and of the block was annotated. The port group table is in the
+specification (section Partition timing budget). Worst block paths::
+
+   SS func  block   -44.6 / -19.3  (setup TNS -104.6)
+   FF func  block   176.5 / -37.2
+
+The flat hold at FF (-37.2 ps, ``u_dst_lo`` read-back into ``u_read_station``) is 18.6 ps
+worse than sign-off's -18.6 ps on the partition's Liberty view, because the view's ideal clock
+pin leaves out the partition's own tree as the trunk drives it. The check reports
+``VIOLATED`` and fails.
+
+Open
+----
+
+* Hold at FF on the partition read-back words and the lo partitions' lookup outputs, and
+  on the write-bus samples; post-route hold repair on the extracted database as an ECO stage.
+* Setup into the 2048x39 memories' enables (-44.6 ps) and the read-back select (-27.1 ps).
+* Slew on the memory read words into ``u_read_station.row_word`` (144 pins at SS), which the
+  hold buffers at global route lengthened; design repair after timing repair at global route.
+* Clock slew at TT (104 pins) and port skew (``u_request_port.slot_src[11]``, 109 ps at SS).
+* IR drop over the partitions (2.58% VDD, 2.87% VSS against 2.5%).
+* ``M4.W.3`` inside the src partitions at the result memory's pins.

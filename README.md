@@ -9,12 +9,13 @@ software updates every table through a four-phase register port while lookups fl
 The trie segment `trie_segment` is a hardened partition placed four times in the block
 (`u_dst_hi`, `u_dst_lo`, `u_src_hi`, `u_src_lo`). The design holds 41 SRAMs.
 
-![Placed block: four trie segments around the spine, the band along the south edge and the table memories in the east column](runs/fib_lookup/fib_lookup_placed.png)
+![Routed block (run 19): four trie segments around the spine, signals over the lower segments on M7, the band along the south edge and the table memories in the east column](runs/fib_lookup/fib_lookup_routed.png)
 
 ## Targets and results
 
-Figures come from commits up to 9e0e6c2 and the runs they name (runs/README.rst gathers them). Timing before
-routing uses estimated parasitics and the memories' typical-only views, so it is an estimate.
+Figures come from commits up to 9d5f04f and the runs they name (runs/README.rst gathers them).
+Timing before routing uses estimated parasitics. Every memory arc rests on the memories'
+typical-only views, so memory paths are estimates at every stage.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -22,34 +23,38 @@ routing uses estimated parasitics and the memories' typical-only views, so it is
 | Throughput | 15 lookups in 16 cycles | 15.000 | runs/function/bench_and_mutants.rst |
 | Partition setup at SS, 1.0625 GHz, 5% OCV, 28 ps | slack at least 0 | +50.1 ps (routed, signed off) | trie_segment run 9 |
 | Partition hold at FF, 8 ps | slack at least 0 | +27.1 ps (routed, signed off) | trie_segment run 9 |
-| Block setup at SS, placed | worst slack no worse than -47 ps (placement target) | -5.3 ps (+9.9 ps functional) | fib_lookup run 11 |
-| Block global route | no overflow | 0 overflows (-48.5 ps functional, ideal clocks) | fib_lookup run 12 |
-| Block setup at SS after the clock tree, functional | slack at least 0 | -53.4 ps (chain inputs into the lo partitions) | fib_lookup run 15 |
-| Block hold at FF after the clock tree | slack at least 0 | -79.5 ps (hold repair stopped at its cap of 7,168 buffers) | fib_lookup run 15 |
-| Block clock tree | partitions balanced to the register tree | trunk within 5.2 ps (SS) and 8.9 ps (FF); registers 666 to 824 ps at SS | fib_lookup run 15 |
-| Block setup at SS at global route, functional, no repair | slack at least 0 | -210.8 ps (read-back select into `reg_rdata`), 0 overflows | fib_lookup run 16 |
-| Block detailed route, GDS and sign-off | routed without DRC errors, SIGNOFF PASS | not reached | |
+| Block setup at SS, routed, functional | slack at least 0 | -44.6 ps on 3 of 8,304 endpoints (into the 2048x39 memories' enables); -1.1 ps on one output | fib_lookup run 19, sign-off |
+| Block hold, routed | slack at least 0 | -19.3 ps at SS (12 endpoints), -8.1 ps at TT (6), -18.6 ps at FF (43) | fib_lookup run 19, sign-off |
+| Block detailed route | no violation | 0 after 21 passes (81 min at 14 threads) | fib_lookup run 19 |
+| Block DRC deck | no marker | 30 `M4.W.3` markers inside the src partitions at the result memory's pins | fib_lookup run 19, sign-off |
+| Block clock tree | port skew at most 47 ps, clock slew at most 60 ps at TT | 109 ps (1 port register at SS, 15 at FF); 167.7 ps at TT on 104 pins | fib_lookup run 19, sign-off |
+| Block slew | at most 320 ps | 144 pins over at SS, up to 739 ps | fib_lookup run 19, sign-off |
+| Block sign-off | SIGNOFF PASS | not met; every miss has a pending row | fib_lookup run 19; runs/fib_lookup/routed.rst |
 | Static IR drop, partition share | at most 0.5% | 0.256% VDD, 0.404% VSS | trie_segment run 9 |
-| Static IR drop, block share | at most 2.5% | not run | |
-| SLVT share | at most 32% of cells | partition 0.0% (routed), block 0.3% (clock tree) | runs/targets/targets.rst; fib_lookup run 15 |
+| Static IR drop, block share | at most 2.5% | 2.58% VDD, 2.87% VSS (worst at `u_dst_lo`) | fib_lookup run 19, sign-off |
+| Block power, TT, workload | (recorded) | 142.7 mW | fib_lookup run 19, sign-off |
+| SLVT share | at most 32% of cells | partition 0.0% (routed), block 0.4% (routed) | runs/targets/targets.rst; fib_lookup run 19 |
 | Partition utilization | 53% | 53.8% placed with scan, 56.1% routed | runs/targets/targets.rst |
 | Partition outline | about 2:1 | 168.048 x 83.160 um (2.02:1) | trie_segment run 4 |
 | Block outline | about 2:1 | 450.036 x 224.910 um (2.001:1) | runs/targets/targets.rst |
 | Gaps between partitions | at most 12 um | spine 10.8 um, column gap 2.16 um | runs/targets/targets.rst |
 | Partition cells (estimate 22,000) | estimate | 4,942 at first synthesis | trie_segment run 1 |
-| Block's own cells (estimate 12,000) | estimate | 9,198 at synthesis, 12,082 placed, 20,153 after hold repair | fib_lookup runs 11 and 15 |
+| Block's own cells (estimate 12,000) | estimate | 9,189 at synthesis, 12,058 placed, 16,286 routed | fib_lookup runs 18 and 19 |
 | Coverage | 90% of lines and branches | block 99.5% and 98.7%, partition 100% | runs/function/bench_and_mutants.rst |
 | Mutants | 26 of 30, 14 of 20 in control | block 28 and 18, partition 27 and 19 | runs/function/bench_and_mutants.rst |
-| Flat timing, four partitions | every port group met | every group met at SS and FF in both modes (placed block); block paths -97.2 ps at SS | runs/flat_timing/placed_block.rst |
-| Scan shift through every chain | every chain shifts | partition routed netlist and block placed netlist pass | runs/scan/final_shift.rst |
+| Flat timing, four partitions, routed | every port group met | setup met in every group (at least +43.0 ps at SS); hold misses at FF in the read-back group of every instance (down to -37.2 ps) and the lo instances' lookup outputs (-8.7 ps) | fib_lookup run 19; specification, section Partition timing budget |
+| Scan shift through every chain | every chain shifts | both levels' routed netlists pass | fib_lookup run 19; runs/scan/final_shift.rst |
 
 ## Closed and open
 
 The partition `trie_segment` is signed off: `signoff run signoff/trie_segment.toml` gave
-SIGNOFF PASS on commit 37433fd (runs/trie_segment/signoff_pass.rst). The block `fib_lookup`
-is not signed off. Its flow has reached the clock tree and global route, while detailed
-routing, GDS and `signoff run signoff/fib_lookup.toml` have not completed, so no pending row
-stands for it yet.
+SIGNOFF PASS on commit 37433fd (runs/trie_segment/signoff_pass.rst), and again with
+signoff 1.6d on the same layout in this pass. The block `fib_lookup` is not signed off. Its
+first full pass (block run 19) runs from RTL to GDS, and `signoff run
+signoff/fib_lookup.toml` ran in full on it, in both modes at SS, TT and FF. Every miss
+stands in signoff/pending with its figure. That run's verdict was SIGNOFF FAIL on one item
+only, a pending row for the V6 via spacing that the final stage had just fixed; the row is
+removed, so the same layout leaves every failing item on the pending list.
 
 The RTL is frozen at commit 6703b9a. The specification (section Outlines at RTL freeze) gives
 each level's outline. Any later RTL change needs a reason from a report, a review finding or a
@@ -66,31 +71,41 @@ Closed:
 * The partition from RTL to GDS and hand-off views (LEF, Liberty at three corners each written
   in a session of its own, netlist, SPEF, SDC), with scan swapped in and two chains stitched by
   placement, signed off with its figures in runs/signoff.csv (run 9).
-* The block's floorplan, scan swap and eight chains through the partitions' chains, placement
-  with its port registers fixed below their partition pins, and a global route without
-  overflow (runs/fib_lookup/global_route.rst).
+* The block from RTL to GDS (run 19): floorplan, scan swap, eight chains through the
+  partitions' chains kept by clock gate, placement, register tree and trunk, global route with
+  repair, detailed route without violations, fill, extraction and stream, with the full
+  sign-off and its figures in runs/signoff.csv.
 * Own checks, each seen to fail once on a bad input: scan shift through every chain of the
   final netlists (tests/scan), the four-state reset simulation (tests/xcheck), flat timing
   with both levels' parasitics and the clock at every instance's port registers
-  (tests/flat_timing), and the targets that sign-off does not measure (tests/targets).
+  (tests/flat_timing), the targets that sign-off does not measure (tests/targets), and the
+  n-well taps of each level's own cells (tests/wells).
 * `make signoff` builds both levels to GDS, runs the full sign-off at both levels and then the
   own checks.
 
-Open:
+Open (block run 19, each with its pending row where sign-off judges it):
 
-* The block's register tree spreads its arrivals over 158 ps at SS, and hold repair stops at
-  its buffer cap (runs/fib_lookup/clock_tree.rst). The tree needs its gated branches balanced at
-  both corners before hold can close.
-* Block detailed routing, fill, GDS, the full block sign-off (its power and ir checks are the
-  run for design-review finding DR-6) and pending rows for its misses. The stages exist
-  (`make layout`) and have not yet run to the end on the current placement.
-* The chain inputs into the lo partitions miss setup in func mode by up to 53 ps after the
-  clock tree, because each chain enters its partition straight from its port on the west edge,
-  up to 330 um away. Giving them 10% of the period broke the locked limit of half the period
-  and was reverted. The fix is to stitch block registers ahead of each partition.
-* Setup repair and design repair at global route took over 20 minutes and are left off.
-* Flat timing on the routed block and the one partition rebudget. The budget table in the
-  specification still holds the first budget with the first flat slack per instance.
+* Timing: setup into the 2048x39 memories' enables (-44.6 ps), one `reg_rdata` output
+  (-1.1 ps), and hold at all three corners (down to -19.3 ps). Flat timing adds hold misses
+  on the partitions' read-back words (down to -37.2 ps). No timing repair has run on the
+  routed database yet.
+* Slew on the memory read words into `u_read_station.row_word` (144 pins at SS, up to
+  739 ps), lengthened by hold repair at global route.
+* The register tree: one port register 109 ps from the mean at SS (47 ps allowed) and 15 at
+  FF; a clock net in the read station at 167.7 ps slew at TT (60 ps allowed). The tree is
+  balanced at SS only.
+* IR drop: 2.58% (VDD) and 2.87% (VSS) against the block's 2.5% share, worst over
+  `u_dst_lo`. This is the block run for design-review findings DR-6 and R2-4.
+* DRC: 30 `M4.W.3` markers inside the src partitions at the result memory's pins. The
+  partition's own deck run checks a sample of windows and did not reach them; the fix is in
+  the partition's routing.
+* Sign-off's lvs `wells` item reads the partitions' n-wells as untapped at the block (a
+  'tool:' pending row). tests/wells stands in: every n-well of the block's own cells touches
+  a block tap.
+* The floorplan's grid still writes the V6 arrays that the final stage widens; the grid
+  connection needs `-cut_pitch` at the next floorplan run.
+* The one partition rebudget, from the routed flat slack now in the specification's budget
+  table.
 * The partition's routed utilization (56.1%) is outside the 53% +/- 2 window of the
   placed-design check, which applies to the placed database.
 * The locked limits give `cells = 44000` for the partition and `24000` for the block, twice the
@@ -109,7 +124,7 @@ Open:
 | `make place-partition`, `make place-block` | The physical flow through detailed placement |
 | `make layout` | Both levels to GDS, the partition's views first |
 | `make signoff` | Every level to GDS, the full sign-off at both levels and the project's own checks |
-| `make targets`, `make xcheck`, `make scan-check`, `make flat-timing` | The project's own checks on the final databases and netlists |
+| `make targets`, `make xcheck`, `make scan-check`, `make flat-timing`, `make wells` | The project's own checks on the final databases, netlists and streams |
 
 The documents are in doc/: the specification (`doc/specification.rst`), the interface
 specification (`doc/interface.rst`) and the design review table (`doc/design_review.rst`).
