@@ -64,7 +64,58 @@ sign-off times in the shift mode.
 Sign-off
 --------
 
-SIGNOFF_RESULTS
+``signoff run signoff/fib_lookup.toml --record`` (signoff 1.6d, every check, both modes,
+SS, TT and FF) on the final stage of commit 9d5f04f, after the partition's own full run had
+given SIGNOFF PASS (``build/signoff-runs/trie_segment``, named by the macro's ``report``).
+It passed 23 checks, among them lock, design, bench, coverage, mutants, gatesim, size,
+equiv, rtl, structure, crossings, placement, macros, grid, routing, power, corners,
+parasitics, sdc, constrained, exceptions, levels and goals. These stood open on their
+pending rows::
+
+   OPEN  slack        28 of 36 items passed
+         setup/func/SS: -0.044582 ns, u_table_stage.column_39[5]$_DFF_P_/QN to u_table_stage.g_block_memory[1].u_memory.u_macro/ce_in; 3 of 8304 endpoints miss
+         output_setup/func/SS: -0.001092 ns, u_update_unit.reg_rdata[11]$_DFF_P_/QN to reg_rdata[11]
+         hold/func/SS: -0.019268 ns; 12 of 8304 endpoints miss
+         hold/func/FF: -0.018583 ns, u_dst_lo/upd_rdata[48] to u_read_station.g_segment[1].stored[48]$_DFF_P_/D; 43 of 8304 endpoints miss
+   OPEN  electrical   7 of 13 items passed
+         slew/func/SS: 144 pins over; worst u_read_station.row_word[4]$_DFF_P_/D 0.7388 ns (at most 0.32)
+   OPEN  clocks       5 of 10 items passed
+         port_skew/func/SS/clk: 0.10942 ns (at most 0.04705), u_request_port.slot_src[11]$_DFF_P_/CLK
+         slew/func/TT: 167.74 ps (at most 60), u_read_station.block_word[55]$_DFF_P_/CLK; 104 of 3510 pins over
+   OPEN  ir           0 of 2 items passed
+         drop/VDD: 2.5833 % (at most 2.5), 18.1 mV at u_dst_lo (266.136, 183.147)
+         drop/VSS: 2.8711 % (at most 2.5), 20.1 mV at u_dst_lo (266.136, 182.763)
+   OPEN  lvs          6 of 7 items passed
+         wells: 852 n-wells reach no tap (fill every row): 266.136,169.02 um, ... and 847 more
+   FAIL  drc          3 of 5 items passed
+         rule/M4.W.3: 30 of 'M4 vertical width may not be an even integer multiple of its minimum width' (pending row)
+         pending/rule/V6.S.1-2-3: nothing fails under the pending row fib_lookup:drc:rule/V6.S.1-2-3: remove the row
+   SIGNOFF FAIL fib_lookup (not signed off): 23 passed; failed: drc; open: ir, lvs, slack, clocks, electrical
+
+The one failing item is the pending row for the V6 markers, which the final stage's via
+change had removed (24,084 markers in the run before it); the row is now gone. Power is
+142.7 mW at TT on the workload. The run wrote the block's figures to ``runs/signoff.csv``.
+
+Earlier runs on this layout (before the final stage's two changes) also failed
+``structure`` on six unread address inputs, ``reg_addr[17:12]``, which the address map
+names nowhere and which are now listed under ``[[allow]]``, and ``equiv`` and ``rtl`` on the
+partitions' chain inputs, which the nearest-flop chain order drives from block flops. The
+partition's own equivalence proof, with ``scan_en`` held low, shows that its chain input is
+then unread, so the block's ``[[inserted]]`` entry holds those pins too; both checks then
+passed (``--only structure,equiv,rtl``).
+
+The ``wells`` item reads the partitions' n-wells as untapped: the points that it lists lie
+at x = 266.136 um, the centre of ``u_dst_lo``, which is where its full-width n-wells have
+their middles, and the partition passes the same item on its own stream. Counting all
+n-wells of the stream against the block's own taps alone gives 1,880 untapped, all inside
+the four partitions, which does not match the 852 that the item reports, so its count is not
+explained here. ``tests/wells`` (``make wells``) stands in: all 826 n-wells of the block's
+own cells touch a block tap, and a copy with the taps left of x = 100 um removed fails.
+
+The ``M4.W.3`` markers lie inside ``u_src_hi`` and ``u_src_lo`` at partition x = 147.2 to
+147.3 um, the pin column of the partition's result memory. The partition's own deck run
+checks a sample of its windows, and its pass did not reach them; the dst instances hold the
+same layout where the block's sampled windows did not fall.
 
 Flat timing
 -----------
