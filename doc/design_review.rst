@@ -84,7 +84,7 @@ after reset.
        modelled as 16 um pad areas with each rail's bumps 50 um apart, M8 and M9 are widened
        over the memory rows, and the split is 0.5% in the partition and 2.5% in the block.
      - Sign-off power and ir at both levels
-     - Partition run 8: 28.3 mW, drop 0.256% (VDD) and 0.404% (VSS) within its 0.5% share. Block not run
+     - Partition run 8: 28.3 mW, drop 0.256% (VDD) and 0.404% (VSS) within its 0.5% share. Block run 19: 142.7 mW at TT on the workload, drop 2.58% (VDD) and 2.87% (VSS) against its 2.5% share, worst over ``u_dst_lo``; open
    * - DR-7
      - Only a whole cell of a row could be empty, and every byte of a block was a next-hop
        index. Row R has default 3, column 9 is empty and column 10 holds 7 in the same block, so
@@ -166,4 +166,4 @@ after reset.
      - The partition is analysed with supply sources only where the block's M7 straps cross
        its M6 straps, at the block grid's fixed M7 pitch of 10.8 um per rail.
      - Sign-off ir at both levels
-     - Partition run 8 with sources at the M7 crossings: 0.256% and 0.404%, within 0.5%. Block not run
+     - Partition run 8 with sources at the M7 crossings: 0.256% and 0.404%, within 0.5%. Block run 19, bumps as 16 um pads 50 um apart per rail: 2.58% and 2.87% against 2.5%; open
