@@ -133,6 +133,29 @@ worse than sign-off's -18.6 ps on the partition's Liberty view, because the view
 pin leaves out the partition's own tree as the trunk drives it. The check reports
 ``VIOLATED`` and fails.
 
+Timing ECO attempt (run 20)
+---------------------------
+
+A draft ECO stage (not committed) read run 19's routed database, renamed the clashing nets,
+extracted it, and repaired on the extracted parasitics: functional setup with the test
+controls held low, then hold in the flow's mode with a 10 ps margin. It then locked every
+unchanged cell around ``detailed_placement``, ended the incremental global route and ran
+``detailed_route``. Three tries, on a copy of the build:
+
+* ``repair_timing -setup`` crashed twice (signal 11), in ``rsz::Resizer::stitchTrees``, once
+  from its rebuffering and once from its buffer removal. With both skipped it resized 10
+  cells and left the 3 setup endpoints.
+* Hold repair found 191 endpoints and inserted 110 buffers in 585 s. The incremental global
+  route, set up without the block's layer settings (M8 as the guard layer), then stopped with
+  ``GRT-0116`` (congestion).
+* With the layer settings, hold repair inserted 241 buffers in 459 s, and the detailed route
+  reported 220,295 violations at 20% of its first pass, so it was stopped. The stage had found
+  no net to unroute (``0 nets to reroute``), so the changed nets kept their old wiring.
+
+The next try must find the changed nets before the incremental router drops their wiring,
+or unroute them by name from the repair's own list, and start from the global route's
+guides. No figure of run 19 comes from this attempt.
+
 Open
 ----
 

@@ -286,3 +286,14 @@ which sign-off times in the shift mode.
      - 0
      - 16,286
      - Block routed, streamed and signed off
+   * - 20
+     - Timing ECO on run 19's routed database (draft, stopped: setup repair crashed, the
+       ECO's detailed route reached 220,295 violations at 20%)
+     - Detailed route
+     -
+     -
+     -
+     -
+     -
+     -
+     - Block routed, streamed and signed off
