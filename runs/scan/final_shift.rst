@@ -115,12 +115,27 @@ The check was also given bad inputs by hand, and it stopped on each with a nonze
 The default mode, which stitches both levels afresh from ``3_place_global.odb``, still passes
 all seven steps.
 
+Routed block (run 19)
+---------------------
+
+``make scan-check`` (``FINAL=1 tests/scan/run.sh``) on block run 19's routed netlist
+(``final.v``, fill and taps left out) with the routed partition netlist and both chain files.
+The chains now keep each clock gate's flops together, and each partition's chain sits between
+two block flops (record Block chain order and hold repair)::
+
+   shift_check: fib_lookup: 3510 scan flops, 3510 chained
+   shift_check: fib_lookup: 208 of 3502 links between neighbouring flops pass through other cells
+   shift_check: 8 chains of 927 to 928 flops, 992 shift cycles
+   shift_check: PASS every chain of fib_lookup shifts as ordered
+   run: PASS fib_lookup cut of chain 5 is caught
+   5 passed, 0 failed
+
+The 208 links through other cells are the hold buffers on shift links and the partitions'
+chains.
+
 Not checked
 -----------
 
-* The block's routed netlist, with its clock tree and the hold buffers that the flow adds on
-  the block's scan links after the tree. ``FINAL=1 tests/scan/run.sh`` fails today for want
-  of it.
 * Shift timing. The simulation has no cell delays except a 1 ns clock-to-output on every flop,
   so it proves connectivity and order only. Hold on the scan links is left to sign-off in the
   ``shift`` mode.
