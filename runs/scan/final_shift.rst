@@ -130,8 +130,8 @@ two block flops (record Block chain order and hold repair)::
    run: PASS fib_lookup cut of chain 5 is caught
    5 passed, 0 failed
 
-The 208 links through other cells are the hold buffers on shift links and the partitions'
-chains.
+The check counts the 208 links that pass through other cells and does not say which cells
+they are.
 
 Not checked
 -----------
