@@ -87,8 +87,10 @@ Open (block run 19, each with its pending row where sign-off judges it):
 
 * Timing: setup into the 2048x39 memories' enables (-44.6 ps), one `reg_rdata` output
   (-1.1 ps), and hold at all three corners (down to -19.3 ps). Flat timing adds hold misses
-  on the partitions' read-back words (down to -37.2 ps). No timing repair has run on the
-  routed database yet.
+  on the partitions' read-back words (down to -37.2 ps). A timing ECO on the routed
+  database (run 20, runs/fib_lookup/routed.rst) placed 241 hold buffers, but its setup
+  repair crashed in the resizer and its detailed route was stopped with 220,295 violations
+  at 20%, so no ECO is in the flow yet.
 * Slew on the memory read words into `u_read_station.row_word` (144 pins at SS, up to
   739 ps), lengthened by hold repair at global route.
 * The register tree: one port register 109 ps from the mean at SS (47 ps allowed) and 15 at
