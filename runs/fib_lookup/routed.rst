@@ -93,8 +93,15 @@ pending rows::
    SIGNOFF FAIL fib_lookup (not signed off): 23 passed; failed: drc; open: ir, lvs, slack, clocks, electrical
 
 The one failing item is the pending row for the V6 markers, which the final stage's via
-change had removed (24,084 markers in the run before it); the row is now gone. Power is
-142.7 mW at TT on the workload. The run wrote the block's figures to ``runs/signoff.csv``.
+change had removed (24,084 markers in the run before it); the row is now gone. ``make
+signoff`` then ran both levels again on the same layout (every stage up to date) at commit
+80bb613::
+
+   SIGNOFF PASS trie_segment: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF OPEN fib_lookup (not signed off): 24 passed; open: ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+Power is 142.7 mW at TT on the workload. The ``--record`` run wrote the block's figures to
+``runs/signoff.csv``, and the second run's record check passed against them.
 
 Earlier runs on this layout (before the final stage's two changes) also failed
 ``structure`` on six unread address inputs, ``reg_addr[17:12]``, which the address map

@@ -29,7 +29,7 @@ typical-only views, so memory paths are estimates at every stage.
 | Block DRC deck | no marker | 30 `M4.W.3` markers inside the src partitions at the result memory's pins | fib_lookup run 19, sign-off |
 | Block clock tree | port skew at most 47 ps, clock slew at most 60 ps at TT | 109 ps (1 port register at SS, 15 at FF); 167.7 ps at TT on 104 pins | fib_lookup run 19, sign-off |
 | Block slew | at most 320 ps | 144 pins over at SS, up to 739 ps | fib_lookup run 19, sign-off |
-| Block sign-off | SIGNOFF PASS | not met; every miss has a pending row | fib_lookup run 19; runs/fib_lookup/routed.rst |
+| Block sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass, 6 open on their pending rows | fib_lookup run 19; runs/fib_lookup/routed.rst |
 | Static IR drop, partition share | at most 0.5% | 0.256% VDD, 0.404% VSS | trie_segment run 9 |
 | Static IR drop, block share | at most 2.5% | 2.58% VDD, 2.87% VSS (worst at `u_dst_lo`) | fib_lookup run 19, sign-off |
 | Block power, TT, workload | (recorded) | 142.7 mW | fib_lookup run 19, sign-off |
@@ -52,9 +52,10 @@ SIGNOFF PASS on commit 37433fd (runs/trie_segment/signoff_pass.rst), and again w
 signoff 1.6d on the same layout in this pass. The block `fib_lookup` is not signed off. Its
 first full pass (block run 19) runs from RTL to GDS, and `signoff run
 signoff/fib_lookup.toml` ran in full on it, in both modes at SS, TT and FF. Every miss
-stands in signoff/pending with its figure. That run's verdict was SIGNOFF FAIL on one item
-only, a pending row for the V6 via spacing that the final stage had just fixed; the row is
-removed, so the same layout leaves every failing item on the pending list.
+stands in signoff/pending with its figure. `make signoff` on commit 80bb613 (every stage up
+to date, so the same layout) gave SIGNOFF PASS for `trie_segment` and SIGNOFF OPEN for
+`fib_lookup`: 24 checks passed, and ir, drc, lvs, slack, clocks and electrical are open on
+their pending rows. Of its own checks, flat timing fails on the hold misses below.
 
 The RTL is frozen at commit 6703b9a. The specification (section Outlines at RTL freeze) gives
 each level's outline. Any later RTL change needs a reason from a report, a review finding or a
