@@ -5,8 +5,10 @@ The block's clock tree (``cts.tcl``) takes the four partition clock pins and the
 clock pins off ``clk`` and builds the register tree with the stock builder, which also puts
 the 76 clock gates on a tree of their own. Groups of registers that join the tree early get
 delay buffers at their entry, up to the 90th percentile of the register arrivals at SS. The
-memories are then hung on twins of leaf buffers near them, and a trunk of delay buffers from
-the root drives the four partition pins, so that the trunk's delay plus the partition's own
+memories then get branches of their own from the root buffer (one buffer at each memory,
+repeaters along the spine to the east column, one repeater down the pin column to the
+next-hop map), balanced to 50 ps ahead of the mean register arrival, rather than leaves of the
+register tree. A trunk of delay buffers from the root drives the four partition pins, so that the trunk's delay plus the partition's own
 insertion (211.9 ps at SS, 127.7 ps at FF, measured on its extracted database with an ideal
 clock pin) matches the mean register arrival. All clock buffers are then kept from repair.
 
