@@ -96,7 +96,9 @@ Open (block run 19, each with its pending row where sign-off judges it):
   739 ps), lengthened by hold repair at global route.
 * The register tree: one port register 109 ps from the mean at SS (47 ps allowed) and 15 at
   FF; a clock net in the read station at 167.7 ps slew at TT (60 ps allowed). The tree is
-  balanced at SS only.
+  balanced at SS only. The memories' clock pins hang on branches of their own from the
+  root, balanced 50 ps ahead of the registers, and not on the register tree itself as the
+  clock tree plan asks.
 * IR drop: 2.58% (VDD) and 2.87% (VSS) against the block's 2.5% share, worst over
   `u_dst_lo`. This is the block run for design-review findings DR-6 and R2-4.
 * DRC: 30 `M4.W.3` markers inside the src partitions at the result memory's pins. The
