@@ -12,6 +12,38 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# Trim the M4 pads of partly covered supply vias
+# Where an M5 strap covers only part of a memory supply pin, the grid's via takes the whole
+# overlap as its M4 pad, 96 nm tall like the pin. The memories stream out empty, so the pad
+# stands alone in the GDS and breaks M4.W.3 (no M4 height of an even multiple of 24 nm).
+# Each such pad shrinks to its cut row, as on the grid's other V4 vias, because a taller pad
+# would put supply metal on the memory's M4 obstruction.
+set block [ord::get_db_block]
+set m4_width [[[ord::get_db_tech] findLayer M4] getWidth]
+set trimmed_vias 0
+foreach via [$block getVias] {
+    if { ![$via hasParams] } {
+        continue
+    }
+    set params [$via getViaParams]
+    if { [[$params getBottomLayer] getName] ne "M4" } {
+        continue
+    }
+    set rows [$params getNumCutRows]
+    set cut_height [expr { $rows * [$params getYCutSize] + ($rows - 1) * [$params getYCutSpacing] }]
+    set pad_height [expr { $cut_height + 2 * [$params getYBottomEnclosure] }]
+    if { $pad_height % (2 * $m4_width) != 0 } {
+        continue
+    }
+    $params setYBottomEnclosure 0
+    $params setYBottomOffset 0
+    $via setViaParams $params
+    puts "final: [$via getName] M4 pad now [ord::dbu_to_microns $cut_height] um tall,\
+        [ord::dbu_to_microns $pad_height] um before"
+    incr trimmed_vias
+}
+puts "final: $trimmed_vias M4 to M5 via definitions trimmed"
+
 # Write the layout before extraction, which drops the router's patches
 write_db $::env(OUTPUT)
 write_def $::env(FINAL_DEF)

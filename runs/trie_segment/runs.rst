@@ -113,3 +113,14 @@ arc is an estimate. Cells and cell area leave out taps, endcaps and fill. DRC is
      - 1,213
      - 10,345
      - `Partition sign-off <signoff_pass.rst>`_
+   * - 10
+     - Run 8's layout with the M4 pads of the result memory's partly covered supply vias
+       trimmed at the final stage; SIGNOFF PASS
+     - +50.1
+     - 0
+     - +27.1
+     - 0
+     - 0
+     - 1,213
+     - 10,345
+     - `M4 via pads <m4_via_pads.rst>`_
