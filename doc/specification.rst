@@ -348,7 +348,9 @@ The block's own registers and all five block memories hang on one register tree.
 delay is set to that of the trunk plus the partitions' internal insertion delay, so a block
 register facing a partition port sees the same clock edge as the register behind that port. The
 memories are not given a tree of their own, to avoid a skew between a memory and the registers that
-drive its pins.
+drive its pins. Each memory's clock pin taps the register tree through a buffer of its own and
+is clocked 50 ps ahead of the registers around it. The lead equals the memories' hold time, so
+their inputs need few hold buffers.
 
 Memory clocks are never gated, and the chip enable gates each access. Clock gates use ICGx1
 through the ``clock_gate`` wrapper, with the test enable driven by ``scan_en`` or ``test_mode``.
@@ -830,8 +832,8 @@ the block's straps are. The east column of partitions sits 2.16 um off the M7 ph
 west column, and the analysis takes the phase of ``u_src_hi``. R0 and MX keep the x positions,
 so one analysis covers both instances of a column.
 
-The block carries power on its M7 straps and on an M8 and M9 mesh. The M8 and M9 straps are
-widened over the memory rows, where the current density is highest.
+The block carries power on its M7 straps and on an M8 and M9 mesh. Both mesh layers carry power
+only, so their straps are 2 um wide (the kit's maximum) and each rail's straps are 7.2 um apart.
 
 Constraints
 -----------

@@ -47,7 +47,8 @@ def partition(partition_db, block_db, instance):
         print(toml(net, points, 8))
 
 
-# Feed the block from bump pads, each on the nearest M9 strap of its rail
+# Feed the block from bump pads, on every M9 strap of the rail under each pad, or on the
+# nearest one where none lies under it
 def bumps(block_db):
     top, dbu = read(block_db)
     die = top.getDieArea()
@@ -59,13 +60,16 @@ def bumps(block_db):
         while y + PAD / 2 <= height:
             x = BUMP_PITCH / 2 + shift
             while x + PAD / 2 <= width:
-                left, low, right, high = min(wires, key=lambda wire: abs((wire[0] + wire[2]) / 2 - x))
-                centre = (left + right) / 2
-                step = -PAD / 2 + POINT_STEP / 2
-                while step < PAD / 2:
-                    if low <= y + step <= high:
-                        points.append(("M9", centre, y + step))
-                    step += POINT_STEP
+                under = [wire for wire in wires if abs((wire[0] + wire[2]) / 2 - x) <= PAD / 2]
+                if not under:
+                    under = [min(wires, key=lambda wire: abs((wire[0] + wire[2]) / 2 - x))]
+                for left, low, right, high in sorted(under):
+                    centre = (left + right) / 2
+                    step = -PAD / 2 + POINT_STEP / 2
+                    while step < PAD / 2:
+                        if low <= y + step <= high:
+                            points.append(("M9", centre, y + step))
+                        step += POINT_STEP
                 x += BUMP_PITCH
             y += BUMP_PITCH
         print(f"# {net}: {len(points)} points on M9 under bump pads")

@@ -50,7 +50,7 @@ $(FL)-route-global: $(FL)-cts
 
 # Detailed route, on a thread count of its own since it takes most of the flow's time, and
 # with its output line-buffered so that its progress can be read in the log
-FL_ROUTE_THREADS := 14
+FL_ROUTE_THREADS := 12
 $(FL)-route-detail: $(FL)-route-global
 	@$(STAGE) --name $@ --stamp $(FL_BUILD_BACKEND)/7_route.stamp --log $(FL_BACKEND_LOGS)/7_route.log \
 	  --inputs $(FL_SCRIPTS) $(FL)/route_detail.tcl $(FL_BUILD_BACKEND)/6_route_global.odb \

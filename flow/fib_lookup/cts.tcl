@@ -58,6 +58,7 @@ proc register_arrival { corner } {
 }
 
 # Clock arrival at one instance pin, in ps
+# After an edit, measure the registers first: that brings the timing graph up to date.
 proc iterm_arrival { iterm corner } {
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
@@ -161,6 +162,68 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement -max_displacement {1000 200}
 estimate_parasitics -placement
 
+# Split long leaf nets
+# The global router keeps only non-leaf clock nets on the clock layers, so a leaf net runs
+# on M2 and M3. Leaves spread over 110 um along the read station reached 168 ps of slew at
+# TT, against 60 ps (block run 19). A leaf whose sinks span more than 40 um (half
+# perimeter) is cut into groups of at most 30 um, each behind a buffer of its own, and the
+# balancing below evens out the added stage.
+proc span { points } {
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  return [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+}
+
+proc sink_groups { sinks limit } {
+  set points [lmap iterm $sinks { pin_xy $iterm }]
+  if { [llength $sinks] < 2 || [span $points] <= $limit } {
+    return [list $sinks]
+  }
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1 }]
+  set order [lsort -real -indices [lmap point $points { lindex $point $axis }]]
+  set half [expr { [llength $order] / 2 }]
+  set low [lmap index [lrange $order 0 [expr { $half - 1 }]] { lindex $sinks $index }]
+  set high [lmap index [lrange $order $half end] { lindex $sinks $index }]
+  return [concat [sink_groups $low $limit] [sink_groups $high $limit]]
+}
+
+set split_nets 0
+set split_buffers 0
+foreach net [$block getNets] {
+  if { ![string match clknet_* [$net getName]] } {
+    continue
+  }
+  set sinks {}
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    lappend sinks $iterm
+    set master [[$iterm getInst] getMaster]
+    if { ![string match BUF* [$master getName]] && ![string match ICG* [$master getName]] } {
+      set leaf 1
+    }
+  }
+  if { !$leaf || [llength $sinks] < 2 || [span [lmap iterm $sinks { pin_xy $iterm }]] <= 40.0 } {
+    continue
+  }
+  foreach group [sink_groups $sinks 30.0] {
+    set points [lmap iterm $group { pin_xy $iterm }]
+    buffer_pins clk_split_$split_buffers BUFx8_ASAP7_75t_L [mean [lmap point $points { lindex $point 0 }]] \
+      [mean [lmap point $points { lindex $point 1 }]] $group
+    incr split_buffers
+  }
+  incr split_nets
+}
+puts "cts: split $split_nets long leaf nets with $split_buffers buffers"
+detailed_placement -max_displacement {1000 200}
+estimate_parasitics -placement
+
 # Balance the gated branches and leaves
 # The builder leaves branches behind a gate up to 150 ps apart. Every group that joins the
 # tree early gets delay buffers at its entry, up to the 90th percentile of the register
@@ -197,45 +260,134 @@ for { set pass 0 } { $pass < 3 } { incr pass } {
   }
 }
 
-# Memory branches
-# Each memory has its own buffer at its clock pin. The four in the east column share a
-# branch along the spine from the port, and the next-hop map one from the port down the
-# pin column. They are timed 50 ps ahead of the registers, the memories' hold time, so
-# that their many inputs need few hold buffers.
-set east_memories {}
-set west_memories {}
-set east_buffers {}
-set west_buffers {}
+# Hang the memories on the register tree
+# Each memory clock pin gets a buffer of its own, placed at the nearest pin of a register
+# tree net that arrives early enough, so that the tree net carries one more input and no
+# long wire. Delay buffers ahead of it then bring the memory to 50 ps before the registers
+# around it. The lead is the memories' hold time, so that their many inputs need few hold
+# buffers. A tap that comes out late is undone and the next earlier one is tried.
+proc tree_nets { root } {
+  set nets {}
+  set pending [list $root]
+  while { [llength $pending] } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]] } {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if { $output ne "NULL" } {
+        lappend pending $output
+      }
+    }
+  }
+  return $nets
+}
+
+proc local_register_arrival { x y corner } {
+  lassign [::clock_arrival::measure clk] name pins means
+  set points {}
+  dict for {pin corners} $pins {
+    lassign [pin_xy [sta::sta_to_db_pin $pin]] px py
+    lappend points [list [expr { abs($px - $x) + abs($py - $y) }] [dict get $corners $corner]]
+  }
+  set nearest [lrange [lsort -real -index 0 $points] 0 31]
+  return [expr { [mean [lmap point $nearest { lindex $point 1 }]] * 1e12 }]
+}
+
+# Nearest pin of a net to x y: distance, then its x and y
+proc nearest_point { net x y } {
+  set best [list 1e9 $x $y]
+  foreach iterm [$net getITerms] {
+    lassign [pin_xy $iterm] px py
+    set distance [expr { abs($px - $x) + abs($py - $y) }]
+    if { $distance < [lindex $best 0] } {
+      set best [list $distance $px $py]
+    }
+  }
+  return $best
+}
+
+set candidates {}
+register_arrival slow
+foreach net [lrange [tree_nets $clock_net] 1 end] {
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" } {
+    continue
+  }
+  if { ![catch { iterm_arrival $driver slow } arrival] } {
+    lappend candidates [list $net $arrival]
+  }
+}
+puts "cts: [llength $candidates] register tree nets to hang the memories on"
 set index 0
+set delays 0
 foreach iterm $memory_pins {
+  set memory [[$iterm getInst] getName]
   $iterm connect $clock_net
   lassign [pin_xy $iterm] x y
+  set target [expr { [local_register_arrival $x $y slow] - $memory_advance }]
   set buffer [buffer_pins clk_memory_$index BUFx8_ASAP7_75t_L $x $y [list $iterm]]
-  if { $x > 200.0 } {
-    lappend east_memories $iterm
-    lappend east_buffers [$buffer findITerm A]
-  } else {
-    lappend west_memories $iterm
-    lappend west_buffers [$buffer findITerm A]
+  set margin [expr { 2.0 * $stage_delay }]
+  set tried {}
+  while { 1 } {
+    set best ""
+    set best_score 1e9
+    foreach candidate $candidates {
+      lassign $candidate net arrival
+      if { [lsearch -exact $tried $net] >= 0 } {
+        continue
+      }
+      lassign [nearest_point $net $x $y] distance
+      set early [expr { $target - $margin - 0.3 * $distance - $arrival }]
+      set score [expr { $distance + 0.5 * $early }]
+      if { $early >= 0 && $score < $best_score } {
+        set best $candidate
+        set best_score $score
+      }
+    }
+    if { $best eq "" } {
+      error "cts: no register tree net arrives early enough for $memory"
+    }
+    lassign $best net arrival
+    lassign [nearest_point $net $x $y] distance tap_x tap_y
+    $buffer setLocation [ord::microns_to_dbu $tap_x] [ord::microns_to_dbu $tap_y]
+    set entry [$buffer findITerm A]
+    $entry disconnect
+    $entry connect $net
+    estimate_parasitics -placement
+    register_arrival slow
+    set late [expr { [iterm_arrival $iterm slow] - $target }]
+    if { $late <= $stage_delay / 2 } {
+      break
+    }
+    lappend tried $net
+    set margin [expr { $margin + $late }]
   }
+
+  # Delay up to the target
+  for { set pass 0 } { $pass < 12 } { incr pass } {
+    if { [iterm_arrival $iterm slow] > $target - $stage_delay / 2 } {
+      break
+    }
+    set delay [buffer_pins clk_memory_delay_$delays $delay_buffer $tap_x [expr { $tap_y + 0.27 * ($pass + 1) }] \
+      [list $entry]]
+    set entry [$delay findITerm A]
+    incr delays
+    estimate_parasitics -placement
+    register_arrival slow
+  }
+  puts [format "cts: %s on %s (%.1f um from its pin), %.1f ps against %.1f ps" $memory [$net getName] \
+    $distance [iterm_arrival $iterm slow] $target]
   incr index
 }
+puts "cts: memories hung on the register tree with $delays delay buffers"
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set root_x [expr { [um [$port_box xMax]] + 2.0 }]
 set root_y [um [expr { ([$port_box yMin] + [$port_box yMax]) / 2 }]]
-set branch_y [expr { $root_y - 2.0 }]
-set east_x [mean [lmap iterm $east_buffers { lindex [pin_xy $iterm] 0 }]]
-set east_y [mean [lmap iterm $east_buffers { lindex [pin_xy $iterm] 1 }]]
-set collector [buffer_pins clk_memory_east $root_buffer $east_x $east_y $east_buffers]
-set east_entry [list [$collector findITerm A]]
-set stop [expr { $east_x - 95.0 }]
-for { set x $stop } { $x > $root_x + 50.0 } { set x [expr { $x - 95.0 }] } {
-  set repeater [buffer_pins clk_memory_east_[expr { int($x) }] $root_buffer $x $branch_y $east_entry]
-  set east_entry [list [$repeater findITerm A]]
-}
-lassign [pin_xy [lindex $west_buffers 0]] west_x west_y
-set repeater [buffer_pins clk_memory_west $root_buffer $root_x [expr { ($root_y + $west_y) / 2 }] $west_buffers]
-set west_entry [list [$repeater findITerm A]]
 
 # Trunk to the partitions
 # The four clock pins face the spine. One buffer between each pair and one at the
@@ -262,23 +414,18 @@ set repeater [buffer_pins clk_trunk_repeater $root_buffer [expr { $west_x + 4.0 
   [list [$center findITerm A]]]
 set trunk_entry [list [$repeater findITerm A]]
 
-# One root buffer at the port drives the register tree, the trunk and the memory branches
-set root [buffer_pins clk_trunk_root $root_buffer $root_x $root_y \
-  [concat $register_entry $trunk_entry $east_entry $west_entry]]
+# One root buffer at the port drives the register tree and the trunk
+set root [buffer_pins clk_trunk_root $root_buffer $root_x $root_y [concat $register_entry $trunk_entry]]
 
-# Legalize the tree, trunk and branches
+# Legalize the tree and trunk
 detailed_placement -max_displacement {1000 200}
 estimate_parasitics -placement
 
-# Balance the trunk and the memory branches against the register tree
+# Balance the trunk against the register tree
 # The partitions' flops must see the registers' clock, so the trunk's target is the
-# register mean less their own insertion, and the memories' target is 50 ps ahead of the
-# mean. Delay goes at the root of whichever side is early, until each branch is within
-# half a delay stage.
-set branches [list \
-  partitions [list trunk_entry $partition_pins [dict get $partition_latency slow]] \
-  east_memories [list east_entry $east_memories $memory_advance] \
-  west_memories [list west_entry $west_memories $memory_advance]]
+# register mean less their own insertion. Delay goes at the root of whichever side is
+# early, until the two are within half a delay stage.
+set branches [list partitions [list trunk_entry $partition_pins [dict get $partition_latency slow]]]
 set stages 0
 for { set pass 0 } { 1 } { incr pass } {
   set register [register_arrival slow]

@@ -62,6 +62,17 @@ if { $::env(ROUTE_STEP) eq "global" } {
     detailed_placement -max_displacement {1000 200}
     global_route -end_incremental -congestion_report_file $report_dir/congestion_timing.rpt
     estimate_parasitics -global_routing
+
+    # Repair slew once more after hold repair
+    # Hold buffers on the memory read words into the read station broke the slew limit on
+    # 144 pins at sign-off, by up to 419 ps (block run 19).
+    if { $::env(GRT_REPAIR_DESIGN) } {
+      repair_design -slew_margin 10 -cap_margin 10
+      global_route -start_incremental
+      detailed_placement -max_displacement {1000 200}
+      global_route -end_incremental -congestion_report_file $report_dir/congestion_slew.rpt
+      estimate_parasitics -global_routing
+    }
   }
   check_placement -verbose
 

@@ -5,10 +5,9 @@ The block's clock tree (``cts.tcl``) takes the four partition clock pins and the
 clock pins off ``clk`` and builds the register tree with the stock builder, which also puts
 the 76 clock gates on a tree of their own. Groups of registers that join the tree early get
 delay buffers at their entry, up to the 90th percentile of the register arrivals at SS. The
-memories then get branches of their own from the root buffer (one buffer at each memory,
-repeaters along the spine to the east column, one repeater down the pin column to the
-next-hop map), balanced to 50 ps ahead of the mean register arrival, rather than leaves of the
-register tree. A trunk of delay buffers from the root drives the four partition pins, so that the trunk's delay plus the partition's own
+memories got branches of their own from the root buffer up to run 19. From run 21 they hang
+on the register tree itself (see below). A trunk of delay buffers from the root drives the
+four partition pins, so that the trunk's delay plus the partition's own
 insertion (211.9 ps at SS, 127.7 ps at FF, measured on its extracted database with an ideal
 clock pin) matches the mean register arrival. All clock buffers are then kept from repair.
 
@@ -127,6 +126,50 @@ one buffer drives a 46 fF wire in 297 ps::
    u_update_unit.reg_rdata[44]$_DFF_P_/D                 -210.8 slack (VIOLATED)
 
 Hold at FF is -80.1 ps.
+
+Memory taps and split leaves (block run 21)
+-------------------------------------------
+
+Up to run 19 the five memory clock pins had branches of their own from the root buffer,
+balanced to 50 ps ahead of the mean register arrival. After routing, the memories were clocked
+90 to 150 ps before the mean (546 to 605 ps at SS against 694 ps), and the 2048x39 memories'
+chip enables missed setup by up to 44.6 ps. Sign-off also failed the clock slew at TT (167.7 ps
+against 60 ps on 104 pins). The worst nets were leaves behind the clock gates of the read
+station, the table stage and the write bus, and the routed database showed why: the global
+router keeps only non-leaf clock nets on the clock layers, so these leaves ran on M2 and M3
+(a BUFx12 leaf in the read station had 112 um of M2 under a 110 um row of sinks).
+
+Two changes were made in the tree stage:
+
+* Every leaf whose sinks span more than 40 um (half perimeter) is cut by bisection into groups
+  of at most 30 um, each behind a BUFx8 at its centre. The net above becomes a non-leaf net
+  on the clock layers, and the balancing pass that follows evens out the added stage.
+* Each memory clock pin gets a BUFx8 of its own, placed at the nearest pin of a register tree
+  net that arrives early enough and connected there, so that the tree net carries one more
+  input and no long wire. Delay buffers ahead of it then bring the memory to 50 ps before the
+  mean of the 32 registers nearest to it. A tap that comes out late is undone and an earlier
+  net is tried.
+
+The stage log of run 21::
+
+   cts: split 14 long leaf nets with 41 buffers
+   cts: u_table_stage.g_row_memory\[1\].u_memory.u_macro on clk_balance_129 (114.2 um from its pin), 641.4 ps against 634.7 ps
+   cts: u_table_stage.g_row_memory\[0\].u_memory.u_macro on clk_balance_123 (6.3 um from its pin), 637.6 ps against 636.6 ps
+   cts: u_table_stage.g_block_memory\[1\].u_memory.u_macro on clk_balance_129 (78.1 um from its pin), 629.8 ps against 637.2 ps
+   cts: u_table_stage.g_block_memory\[0\].u_memory.u_macro on net7140 (33.7 um from its pin), 638.2 ps against 638.6 ps
+   cts: u_nexthop_map.u_memory.u_macro on clk_balance_174 (27.0 um from its pin), 643.4 ps against 642.4 ps
+   cts: memories hung on the register tree with 4 delay buffers
+   cts: slow: registers mean 679.6 ps, partition pins 469.5 469.6 469.4 469.5 ps, gap 1.8 ps with 211.9 ps inside
+   cts: slow: memories 693.6 688.2 681.2 689.1 693.2 ps
+   clock clk at slow: 3510 registers, mean 679.6 ps, 649.9 to 778.9 ps, 346 port registers 671.5 to 778.9 ps (at most 99.3 ps from the mean), 9 macros 469.4 to 693.6 ps
+
+The memories end above the block mean because the registers around them are late, and
+because the trunk's balancing then added two stages at the register tree's root, which moved
+the memories with the registers. Functional setup after the stage's repair is -1.5 ps at SS
+with placement parasitics.
+
+Not solved: the port registers still spread up to 99.3 ps from the mean at SS (47 ps allowed),
+because the balancing aims at the 90th percentile and the latest groups stay where they are.
 
 Open points
 -----------

@@ -165,3 +165,43 @@ the flops' ``SE`` pins, timed at the functional clock. Sign-off times it in the 
 at 10 ns. Run 19's worst functional path is again the read-back select (-70.0 ps into
 ``reg_rdata[53]``). Its 114 slew misses are on the memory read words into
 ``u_read_station.row_word`` (up to 731 ps), which the hold buffers lengthened. Both are open.
+
+Run 21: memory taps, split leaves, a second design repair and the new grid
+--------------------------------------------------------------------------
+
+Run 21 starts again from the floorplan, whose grid changed (M8 and M9 straps 2 um wide at a
+7.2 um pitch everywhere, and the cell rails' via stacks to M7 at the wider V6 cut pitch). The
+placement came out as in run 19. The tree stage hangs the memories on the register tree and
+splits long leaves (runs/fib_lookup/clock_tree.rst). After timing repair, the stage now runs
+design repair once more (slew and capacitance margins of 10%), since the hold buffers had
+lengthened the memory read words into ``u_read_station.row_word`` past the slew limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at global route
+     - Run 19
+     - Run 21
+   * - Overflow
+     - 0
+     - 0
+   * - Setup WNS, slow, functional (ps)
+     - -70.0
+     - -32.3
+   * - Hold WNS, slow / fast (ps)
+     - +9.9 / -2.2
+     - +11.6 / -11.4
+   * - Slew misses
+     - 114
+     - 1 (-1.2 ps)
+   * - Cells
+     - 16,286
+     - 16,384
+
+Run 21's worst functional paths are the register port's address and data inputs into
+``u_update_unit.address_sample`` and ``data_sample`` (-32.3 ps into ``address_sample[11]``).
+Their capture registers are clocked 84 ps before the register mean that the port budgets
+count from (693.2 ps against 777.3 ps), and each input carries ten hold buffers. Port skew
+at global route is 85.4 ps at SS against the 47 ps that sign-off allows::
+
+   clock clk at slow: 3510 registers, mean 724.6 ps, 686.5 to 832.8 ps, 346 port registers 686.7 to 810.0 ps (at most 85.4 ps from the mean), 9 macros 488.4 to 757.1 ps

@@ -163,6 +163,34 @@ The next try must find the changed nets before the incremental router drops thei
 or unroute them by name from the repair's own list, and start from the global route's
 guides. No figure of run 19 comes from this attempt.
 
+Timing ECO, second attempt (run 22)
+-----------------------------------
+
+A second scripted ECO, again on run 19's routed database at 4 threads, got through repair,
+placement and global route, but not through detailed route. Its findings:
+
+* Extraction must run in a session of its own. It rewrote every wire of the open database,
+  so a session that extracts and then reroutes keeps none of the old routing.
+* On a routed database, ``repair_timing`` takes its parasitics from detailed routing and
+  opens an incremental global route on a router that holds no routes, which crashed with
+  signal 11 in ``grt::GlobalRouter::addDirtyNet``. With the repair told that the design is
+  not routed, setup repair by Vt swap alone (23 cells, same outlines and pins) took functional
+  setup at SS from -44.6 to +1.9 ps, and hold repair (241 buffers) took hold from -19.3 to
+  +10.0 ps, both on the repair's own estimates.
+* With every other cell locked, the new cells were legalized without moving one of the
+  16,286 placed cells. The 482 changed nets went to ``global_route`` by name, and the other
+  17,253 nets kept their wires and guides.
+* A plain detailed route with the other nets left routed reached 10% of its first pass in
+  10.5 minutes. With the unchanged nets turned into special nets (their wires and the
+  router's 25,750 patches copied), each pass took 10 to 11 minutes and the violations fell
+  121, 16, 16, 9, 9, 8, 8. The last 8 are shorts at pins between a new net and a frozen net,
+  which cannot move. The router then stopped with ``malloc_consolidate(): unaligned fastbin
+  chunk detected`` and hung, and no database was written.
+
+The script is not in the flow. The next step is to unfreeze only the nets named in the
+remaining violations and to route again over those tiles alone. No figure in this record
+comes from this attempt.
+
 Open
 ----
 
