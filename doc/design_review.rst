@@ -81,10 +81,10 @@ after reset.
      - Serious
      - Each memory counts the larger of its kit view and its specified power, so only the
        256x256 and 2048x39 get 2.51 and 1.51 mW added. Memory clocks are not gated. Bumps are
-       modelled as 16 um pad areas with each rail's bumps 50 um apart, M8 and M9 are widened
-       over the memory rows, and the split is 0.5% in the partition and 2.5% in the block.
+       modelled as 16 um pad areas with each rail's bumps 50 um apart, M8 and M9 carry 2 um
+       straps 7.2 um apart, and the split is 0.5% in the partition and 2.5% in the block.
      - Sign-off power and ir at both levels
-     - Partition run 8: 28.3 mW, drop 0.256% (VDD) and 0.404% (VSS) within its 0.5% share. Block run 19: 142.7 mW at TT on the workload, drop 2.58% (VDD) and 2.87% (VSS) against its 2.5% share, worst over ``u_dst_lo``; open
+     - Partition run 8: 28.3 mW, drop 0.256% (VDD) and 0.404% (VSS) within its 0.5% share. Block run 21, with M8 and M9 straps 2 um wide at a 7.2 um pitch and each bump feeding every strap of its rail under the pad: 142.6 mW at TT on the workload, drop 1.83% (VDD) and 1.91% (VSS) within its 2.5% share, worst over ``u_dst_lo`` (run 19: 2.58% and 2.87%); done
    * - DR-7
      - Only a whole cell of a row could be empty, and every byte of a block was a next-hop
        index. Row R has default 3, column 9 is empty and column 10 holds 7 in the same block, so

@@ -297,3 +297,36 @@ which sign-off times in the shift mode.
      -
      -
      - Block routed, streamed and signed off
+   * - 21
+     - New grid (M8 and M9 2 um at 7.2 um), memories tapped on the register tree, long clock
+       leaves split, slew repair after hold repair at global route
+     - Global route
+     - -353.4
+     - -32.3
+     - -359,053
+     - -11.4
+     - 0
+     - 16,384
+     - Global route
+   * - 21
+     - Detailed route (0 violations, 148 min at 12 threads beside other jobs), fill,
+       extraction and stream of run 21, full sign-off
+     - Routed
+     - -339.3
+     - -28.0
+     - -296,666
+     - -44.4
+     - 0
+     - 16,384
+     - Block routed, streamed and signed off
+   * - 22
+     - Timing ECO on run 19's routed database, second attempt (repair and global route
+       worked, detailed route stopped at 8 shorts and hung)
+     - Detailed route
+     -
+     -
+     -
+     -
+     -
+     -
+     - Block routed, streamed and signed off

@@ -9,11 +9,11 @@ software updates every table through a four-phase register port while lookups fl
 The trie segment `trie_segment` is a hardened partition placed four times in the block
 (`u_dst_hi`, `u_dst_lo`, `u_src_hi`, `u_src_lo`). The design holds 41 SRAMs.
 
-![Routed block (run 19): four trie segments around the spine, signals over the lower segments on M7, the band along the south edge and the table memories in the east column](runs/fib_lookup/fib_lookup_routed.png)
+![Routed block (run 19, the picture is not yet redrawn for run 21): four trie segments around the spine, signals over the lower segments on M7, the band along the south edge and the table memories in the east column](runs/fib_lookup/fib_lookup_routed.png)
 
 ## Targets and results
 
-Figures come from commits up to 9d5f04f and the runs they name (runs/README.rst gathers them).
+Figures come from commits up to 2aaf821 and the runs they name (runs/README.rst gathers them).
 Timing before routing uses estimated parasitics. Every memory arc rests on the memories'
 typical-only views, so memory paths are estimates at every stage.
 
@@ -23,39 +23,41 @@ typical-only views, so memory paths are estimates at every stage.
 | Throughput | 15 lookups in 16 cycles | 15.000 | runs/function/bench_and_mutants.rst |
 | Partition setup at SS, 1.0625 GHz, 5% OCV, 28 ps | slack at least 0 | +50.1 ps (routed, signed off) | trie_segment run 9 |
 | Partition hold at FF, 8 ps | slack at least 0 | +27.1 ps (routed, signed off) | trie_segment run 9 |
-| Block setup at SS, routed, functional | slack at least 0 | -44.6 ps on 3 of 8,304 endpoints (into the 2048x39 memories' enables); -1.1 ps on one output | fib_lookup run 19, sign-off |
-| Block hold, routed | slack at least 0 | -19.3 ps at SS (12 endpoints), -8.1 ps at TT (6), -18.6 ps at FF (43) | fib_lookup run 19, sign-off |
-| Block detailed route | no violation | 0 after 21 passes (81 min at 14 threads) | fib_lookup run 19 |
-| Block DRC deck | no marker | 30 `M4.W.3` markers inside the src partitions at the result memory's pins | fib_lookup run 19, sign-off |
-| Block clock tree | port skew at most 47 ps, clock slew at most 60 ps at TT | 109 ps (1 port register at SS, 15 at FF); 167.7 ps at TT on 104 pins | fib_lookup run 19, sign-off |
-| Block slew | at most 320 ps | 144 pins over at SS, up to 739 ps | fib_lookup run 19, sign-off |
-| Block sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass, 6 open on their pending rows | fib_lookup run 19; runs/fib_lookup/routed.rst |
+| Block setup at SS, routed, functional | slack at least 0 | -25.8 ps on 49 of 8,304 endpoints (table stage and register port samples); -2.0 ps on one output | fib_lookup run 21, sign-off |
+| Block hold, routed | slack at least 0 | -16.8 ps at SS (24 endpoints), -17.5 ps at TT (24), -41.9 ps at FF (173) | fib_lookup run 21, sign-off |
+| Block detailed route | no violation | 0 (148 min at 12 threads beside other jobs) | fib_lookup run 21 |
+| Block DRC deck | no marker | passed (212 of 1,058 windows, as the deck samples) | fib_lookup run 21, sign-off |
+| Block clock tree | port skew at most 47 ps, clock slew at most 60 ps at TT | 82.3 ps at SS (147 of 360 port registers over), 83.9 ps at FF; 166.9 ps at TT on 90 pins | fib_lookup run 21, sign-off |
+| Block slew | at most 320 ps | 49 pins over at SS, up to 421.5 ps | fib_lookup run 21, sign-off |
+| Block sign-off | SIGNOFF PASS | not passed: 25 checks pass, slack, clocks, electrical and lvs open on their pending rows | fib_lookup run 21; runs/fib_lookup/routed.rst |
 | Static IR drop, partition share | at most 0.5% | 0.256% VDD, 0.404% VSS | trie_segment run 9 |
-| Static IR drop, block share | at most 2.5% | 2.58% VDD, 2.87% VSS (worst at `u_dst_lo`) | fib_lookup run 19, sign-off |
-| Block power, TT, workload | (recorded) | 142.7 mW | fib_lookup run 19, sign-off |
-| SLVT share | at most 32% of cells | partition 0.0% (routed), block 0.4% (routed) | runs/targets/targets.rst; fib_lookup run 19 |
+| Static IR drop, block share | at most 2.5% | 1.83% VDD, 1.91% VSS (worst at `u_dst_lo`) | fib_lookup run 21, sign-off |
+| Block power, TT, workload | (recorded) | 142.6 mW | fib_lookup run 21, sign-off |
+| SLVT share | at most 32% of cells | partition 0.0% (routed), block 0.3% (routed) | runs/targets/targets.rst; fib_lookup run 21 |
 | Partition utilization | 53% | 53.8% placed with scan, 56.1% routed | runs/targets/targets.rst |
 | Partition outline | about 2:1 | 168.048 x 83.160 um (2.02:1) | trie_segment run 4 |
 | Block outline | about 2:1 | 450.036 x 224.910 um (2.001:1) | runs/targets/targets.rst |
 | Gaps between partitions | at most 12 um | spine 10.8 um, column gap 2.16 um | runs/targets/targets.rst |
 | Partition cells (estimate 22,000) | estimate | 4,942 at first synthesis | trie_segment run 1 |
-| Block's own cells (estimate 12,000) | estimate | 9,189 at synthesis, 12,058 placed, 16,286 routed | fib_lookup runs 18 and 19 |
+| Block's own cells (estimate 12,000) | estimate | 9,189 at synthesis, 12,058 placed, 16,384 routed | fib_lookup runs 18 and 21 |
 | Coverage | 90% of lines and branches | block 99.5% and 98.7%, partition 100% | runs/function/bench_and_mutants.rst |
 | Mutants | 26 of 30, 14 of 20 in control | block 28 and 18, partition 27 and 19 | runs/function/bench_and_mutants.rst |
-| Flat timing, four partitions, routed | every port group met | setup met in every group (at least +43.0 ps at SS); hold misses at FF in the read-back group of every instance (down to -37.2 ps) and the lo instances' lookup outputs (-8.7 ps) | fib_lookup run 19; specification, section Partition timing budget |
-| Scan shift through every chain | every chain shifts | both levels' routed netlists pass | fib_lookup run 19; runs/scan/final_shift.rst |
+| Flat timing, four partitions, routed | every port group met | setup met in every group (at least +109.2 ps at SS); hold misses at FF in the read-back group (down to -48.4 ps in the block, -26.7 ps in `u_dst_lo` read-back) | fib_lookup run 21 (`make flat-timing`); run 19's table in the specification, section Partition timing budget |
+| Scan shift through every chain | every chain shifts | both levels' routed netlists pass | fib_lookup run 21 (`make scan-check`); runs/scan/final_shift.rst |
 
 ## Closed and open
 
 The partition `trie_segment` is signed off: `signoff run signoff/trie_segment.toml` gave
-SIGNOFF PASS on commit 37433fd (runs/trie_segment/signoff_pass.rst), and again with
-signoff 1.6d on the same layout in this pass. The block `fib_lookup` is not signed off. Its
-first full pass (block run 19) runs from RTL to GDS, and `signoff run
-signoff/fib_lookup.toml` ran in full on it, in both modes at SS, TT and FF. Every miss
-stands in signoff/pending with its figure. `make signoff` on commit 80bb613 (every stage up
-to date, so the same layout) gave SIGNOFF PASS for `trie_segment` and SIGNOFF OPEN for
-`fib_lookup`: 24 checks passed, and ir, drc, lvs, slack, clocks and electrical are open on
-their pending rows. Of its own checks, flat timing fails on the hold misses below.
+SIGNOFF PASS on commit 37433fd (runs/trie_segment/signoff_pass.rst), and again on the stream
+of partition run 10, whose final stage trims the result memory's M4 via pads
+(runs/trie_segment/m4_via_pads.rst). The block `fib_lookup` is not signed off. Its second
+full pass (block run 21) runs from RTL to GDS, and `signoff run signoff/fib_lookup.toml
+--record` ran in full on it, in both modes at SS, TT and FF: 23 checks passed, ir and drc
+failed only on their pending rows, which the run showed to be stale (the drop and the
+`M4.W.3` markers are gone), and slack, clocks, electrical and lvs are open. The pending rows
+now carry run 21's figures. A second full run on the same layout with the updated rows was
+started and its verdict is not recorded here. Of the own checks on run 21, the scan shift,
+the wells and the four-state reset checks pass, and flat timing fails on hold.
 
 The RTL is frozen at commit 6703b9a. The specification (section Outlines at RTL freeze) gives
 each level's outline. Any later RTL change needs a reason from a report, a review finding or a
@@ -72,7 +74,7 @@ Closed:
 * The partition from RTL to GDS and hand-off views (LEF, Liberty at three corners each written
   in a session of its own, netlist, SPEF, SDC), with scan swapped in and two chains stitched by
   placement, signed off with its figures in runs/signoff.csv (run 9).
-* The block from RTL to GDS (run 19): floorplan, scan swap, eight chains through the
+* The block from RTL to GDS (run 21): floorplan, scan swap, eight chains through the
   partitions' chains kept by clock gate, placement, register tree and trunk, global route with
   repair, detailed route without violations, fill, extraction and stream, with the full
   sign-off and its figures in runs/signoff.csv.
@@ -84,31 +86,23 @@ Closed:
 * `make signoff` builds both levels to GDS, runs the full sign-off at both levels and then the
   own checks.
 
-Open (block run 19, each with its pending row where sign-off judges it):
+Open (block run 21, each with its pending row where sign-off judges it):
 
-* Timing: setup into the 2048x39 memories' enables (-44.6 ps), one `reg_rdata` output
-  (-1.1 ps), and hold at all three corners (down to -19.3 ps). Flat timing adds hold misses
-  on the partitions' read-back words (down to -37.2 ps). A timing ECO on the routed
-  database (run 20, runs/fib_lookup/routed.rst) placed 241 hold buffers, but its setup
-  repair crashed in the resizer and its detailed route was stopped with 220,295 violations
-  at 20%, so no ECO is in the flow yet.
-* Slew on the memory read words into `u_read_station.row_word` (144 pins at SS, up to
-  739 ps), lengthened by hold repair at global route.
-* The register tree: one port register 109 ps from the mean at SS (47 ps allowed) and 15 at
-  FF; a clock net in the read station at 167.7 ps slew at TT (60 ps allowed). The tree is
-  balanced at SS only. The memories' clock pins hang on branches of their own from the
-  root, balanced 50 ps ahead of the registers, and not on the register tree itself as the
-  clock tree plan asks.
-* IR drop: 2.58% (VDD) and 2.87% (VSS) against the block's 2.5% share, worst over
-  `u_dst_lo`. This is the block run for design-review findings DR-6 and R2-4.
-* DRC: 30 `M4.W.3` markers inside the src partitions at the result memory's pins. The
-  partition's own deck run checks a sample of windows and did not reach them; the fix is in
-  the partition's routing.
+* Timing: functional setup -25.8 ps at SS on 49 endpoints, one `reg_rdata` output -2.0 ps,
+  and hold at all three corners (down to -41.9 ps at FF on 173 endpoints). Most misses are
+  port registers clocked apart from the mean that the port budgets count from. No post-route
+  timing ECO is in the flow: the second attempt (run 22, runs/fib_lookup/routed.rst) repaired
+  and globally routed, but its detailed route stopped at 8 shorts and hung.
+* Slew: 49 pins over 320 ps at SS, up to 421.5 ps (144 pins up to 739 ps in run 19).
+* The register tree: port skew 82.3 ps at SS against 47 ps, with 147 of 360 port registers
+  over, and clock slew 166.9 ps at TT on 90 pins. The memories now hang on the register tree,
+  50 ps ahead of the registers around them, and long leaves are split
+  (runs/fib_lookup/clock_tree.rst), but the tree is balanced to its 90th percentile at SS only
+  and some leaves still run long on M2 and M3.
 * Sign-off's lvs `wells` item reads the partitions' n-wells as untapped at the block (a
-  'tool:' pending row). tests/wells stands in: every n-well of the block's own cells touches
-  a block tap.
-* The floorplan's grid still writes the V6 arrays that the final stage widens; the grid
-  connection needs `-cut_pitch` at the next floorplan run.
+  'tool:' pending row, tried again with signoff 1.6d on run 21 with the same result).
+  tests/wells stands in: every n-well of the block's own cells touches a block tap.
+* The routed layout picture is still run 19's.
 * The one partition rebudget, from the routed flat slack now in the specification's budget
   table.
 * The partition's routed utilization (56.1%) is outside the 53% +/- 2 window of the
