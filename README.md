@@ -29,7 +29,7 @@ typical-only views, so memory paths are estimates at every stage.
 | Block DRC deck | no marker | passed (212 of 1,058 windows, as the deck samples) | fib_lookup run 21, sign-off |
 | Block clock tree | port skew at most 47 ps, clock slew at most 60 ps at TT | 82.3 ps at SS (147 of 360 port registers over), 83.9 ps at FF; 166.9 ps at TT on 90 pins | fib_lookup run 21, sign-off |
 | Block slew | at most 320 ps | 49 pins over at SS, up to 421.5 ps | fib_lookup run 21, sign-off |
-| Block sign-off | SIGNOFF PASS | not passed: 25 checks pass, slack, clocks, electrical and lvs open on their pending rows | fib_lookup run 21; runs/fib_lookup/routed.rst |
+| Block sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, slack, clocks, electrical and lvs open on their pending rows | fib_lookup run 21; runs/fib_lookup/routed.rst |
 | Static IR drop, partition share | at most 0.5% | 0.256% VDD, 0.404% VSS | trie_segment run 9 |
 | Static IR drop, block share | at most 2.5% | 1.83% VDD, 1.91% VSS (worst at `u_dst_lo`) | fib_lookup run 21, sign-off |
 | Block power, TT, workload | (recorded) | 142.6 mW | fib_lookup run 21, sign-off |
@@ -55,8 +55,9 @@ full pass (block run 21) runs from RTL to GDS, and `signoff run signoff/fib_look
 --record` ran in full on it, in both modes at SS, TT and FF: 23 checks passed, ir and drc
 failed only on their pending rows, which the run showed to be stale (the drop and the
 `M4.W.3` markers are gone), and slack, clocks, electrical and lvs are open. The pending rows
-now carry run 21's figures. A second full run on the same layout with the updated rows was
-started and its verdict is not recorded here. Of the own checks on run 21, the scan shift,
+now carry run 21's figures. A second full run on the same layout with the updated rows gave
+SIGNOFF OPEN: 26 checks passed, and lvs, slack, clocks and electrical are open on their
+pending rows. Of the own checks on run 21, the scan shift,
 the wells and the four-state reset checks pass, and flat timing fails on hold.
 
 The RTL is frozen at commit 6703b9a. The specification (section Outlines at RTL freeze) gives
