@@ -66,18 +66,30 @@ set outside [at_mean_arrival clk]
 # period (376 ps) inside its partition, and 20% (188 ps) is left to the wire between.
 # The inside share must also carry the hold buffers that the zero minimum delay puts
 # on each input (about 200 ps at SS).
-set data_inputs [get_ports {in_valid in_token in_key[*] in_node_valid in_node[*] in_match_valid in_match[*]
-                            upd_valid upd_write upd_mem[*] upd_addr[*] upd_wdata[*]}]
-set input_budget [expr {$mode eq "shift" ? 5000 : 565}]
-set_input_delay {*}$outside -max $input_budget $data_inputs
-set_input_delay {*}$outside -min 0 $data_inputs
+# The one rebudget (specification, Timing, partition budget before and after the
+# rebudget) gives the write bus 35 ps more outside the partition: its block side had
+# the least setup slack in flat timing (52.4 ps in the hi instances).
+set lookup_inputs [get_ports {in_valid in_token in_key[*] in_node_valid in_node[*] in_match_valid in_match[*]}]
+set write_inputs [get_ports {upd_valid upd_write upd_mem[*] upd_addr[*] upd_wdata[*]}]
+set lookup_budget [expr {$mode eq "shift" ? 5000 : 565}]
+set write_budget [expr {$mode eq "shift" ? 5000 : 600}]
+set_input_delay {*}$outside -max $lookup_budget $lookup_inputs
+set_input_delay {*}$outside -max $write_budget $write_inputs
+set_input_delay {*}$outside -min 0 $lookup_inputs
+set_input_delay {*}$outside -min 0 $write_inputs
 
 # Lookup outputs and read-back
-set data_outputs [get_ports {out_valid out_token out_node_valid out_node[*] out_match_valid out_match[*]
-                             upd_rvalid upd_rdata[*]}]
+# The rebudget holds both groups after the clock edge: flat hold at FF missed by up to
+# 13.2 ps on the read-back words and 1.6 ps on the lookup outputs, so each minimum
+# output delay is the miss plus 20 ps, negated. Hold does not depend on the period, so
+# the shift mode keeps the same minimum.
+set lookup_outputs [get_ports {out_valid out_token out_node_valid out_node[*] out_match_valid out_match[*]}]
+set readback_outputs [get_ports {upd_rvalid upd_rdata[*]}]
 set output_budget [expr {$mode eq "shift" ? 5000 : 565}]
-set_output_delay {*}$outside -max $output_budget $data_outputs
-set_output_delay {*}$outside -min 0 $data_outputs
+set_output_delay {*}$outside -max $output_budget $lookup_outputs
+set_output_delay {*}$outside -max $output_budget $readback_outputs
+set_output_delay {*}$outside -min -20 $lookup_outputs
+set_output_delay {*}$outside -min -35 $readback_outputs
 
 # Reset
 set half_period [expr {$mode eq "shift" ? 5000 : 471}]

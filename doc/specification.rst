@@ -813,9 +813,12 @@ and the write bus gives its block side 35 ps more. The other limits stay.
      - 565 / 0
      - 565 / -20
 
-The revised set is not yet in the partition's constraints. The partition has still to be
-rebuilt on it, signed off and frozen, and the flat slack on the new budget is still to be
-measured.
+The revised set is the partition's constraint set from partition run 12 on. The partition was
+rebuilt on it and signed off (setup +18.3 ps at SS, hold +26.8 ps at FF), and its views are
+frozen from that run; the block, the flat timing and the hand-off use them in all four places.
+The write bus keeps 341 ps inside the partition, which is where its setup slack went (run 11:
++50.1 ps). The flat slack on the new budget is measured on the first block routed on the
+frozen partition.
 
 Power
 -----

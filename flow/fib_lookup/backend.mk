@@ -11,17 +11,17 @@ FL_BACKEND_PLACE := $(if $(filter $(FL_BUILD)/4_place_detail.odb,$(FL_BACKEND_IN
 # Settings of the clock tree and routing
 # The partition's insertion is the mean clock arrival at its registers from its clock pin,
 # measured on its extracted final database with the pin driven ideally, as its timing
-# models were written. Hold repair keeps 10 ps. At 20 ps, 2,681 shift links within 10 to
+# models were written; its views record it at each corner, and the tree stage reads it there.
+# Hold repair keeps 10 ps. At 20 ps, 2,681 shift links within 10 to
 # 20 ps at FF each took a buffer, and the placement's 3,510 flops brought 7,168 hold buffers
 # (block run 15).
-FL_PARTITION_LATENCY := slow 211.9 fast 127.7
 FL_HOLD_MARGIN := 10
 FL_ALLOW_CONGESTION ?= 0
 FL_GRT_REPAIR_TIMING ?= 1
 FL_GRT_REPAIR_DESIGN ?= 1
 FL_FILL_CELLS := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 FL_BACKEND_SCRIPTS := $(FL_SCRIPTS) common/clock_report.tcl $(FL)/report_timing.tcl $(FL_SDC) $(FL_VIEWS)
-FL_BACKEND_ENV := $(FL_ENV) THREADS=$(THREADS) PARTITION_LATENCY_PS="$(FL_PARTITION_LATENCY)" \
+FL_BACKEND_ENV := $(FL_ENV) THREADS=$(THREADS) \
 	HOLD_MARGIN_PS=$(FL_HOLD_MARGIN) FILL_CELLS="$(FL_FILL_CELLS)"
 
 .PHONY: $(FL)-cts $(FL)-route-global $(FL)-route-detail $(FL)-final $(FL)-gds

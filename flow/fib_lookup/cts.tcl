@@ -19,7 +19,18 @@ set clock_net [$block findNet clk]
 set root_buffer BUFx12_ASAP7_75t_L
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set delay_buffer BUFx4_ASAP7_75t_L
-set partition_latency $::env(PARTITION_LATENCY_PS)
+# The partition's own insertion at each corner, which its views record
+set partition_latency [dict create]
+foreach corner {slow fast} {
+  set file [file rootname $partition_lef]_$corner.lib.insertion
+  if { ![file exists $file] } {
+    error "cts: $file is missing: the tree needs the partition's insertion from its routed views"
+  }
+  set source [open $file]
+  dict set partition_latency $corner [string trim [read $source]]
+  close $source
+}
+puts "cts: partition insertion $partition_latency (ps)"
 set stage_delay 24.0
 set memory_advance 50.0
 

@@ -35,7 +35,7 @@ proc repair_unrouted { args } {
   est::set_parasitics_src placement
   rename ::design_is_routed ::eco_design_is_routed
   proc ::design_is_routed { args } { return 0 }
-  set failed [catch { repair_timing {*}$args } message options]
+  set failed [catch { {*}$args } message options]
   rename ::design_is_routed ""
   rename ::eco_design_is_routed ::design_is_routed
   return -options $options $message
@@ -80,20 +80,30 @@ if { ![grt::have_routes] } {
 }
 global_route -start_incremental
 
+# Slew and capacitance on the extracted parasitics
+# The global route's repair works on estimates: block run 26 left 49 pins over the slew
+# limit after detailed routing, up to 510.9 ps on the read-back select into reg_rdata.
+set start [clock seconds]
+repair_unrouted repair_design -slew_margin 10 -cap_margin 10
+puts "eco: design repair took [elapsed $start]"
+
 # Setup with the test controls held low, LVT and RVT first, then SLVT
+# Buffer removal is left out. Removing a buffer merges the global routes of its two nets,
+# and with the routes loaded from the guides the merge found no segment at the buffer's pin:
+# the block stopped on its first move with GRT-0703 (block run 26).
 set start [clock seconds]
 set setup_margin $::env(SETUP_MARGIN_PS)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_unrouted -setup -setup_margin $setup_margin -repair_tns 100
+repair_unrouted repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 unset_dont_use *_ASAP7_75t_SL
-repair_unrouted -setup -setup_margin $setup_margin -repair_tns 100
+repair_unrouted repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 set_dont_use $dont_use_cells
 unset_case_analysis [get_ports {scan_en test_mode}]
 puts "eco: setup repair took [elapsed $start]"
 
 # Hold in the flow's mode, shift paths included
 set start [clock seconds]
-if { [catch { repair_unrouted -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations } message] } {
+if { [catch { repair_unrouted repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations } message] } {
   puts "eco: hold repair stopped: $message"
 }
 
@@ -126,6 +136,7 @@ puts "eco: hold repair took [elapsed $start], $manual_buffers buffers by hand"
 puts "eco: after repair, on the repair's estimates"
 report_corner_slacks
 report_functional_setup
+report_check_types -max_slew -max_capacitance -violators > $report_dir/electrical_repaired.txt
 
 # Sort the cells into new, resized and removed
 set new_cells {}

@@ -4,7 +4,8 @@ FL := fib_lookup
 FL_BUILD := $(BUILD)/$(FL)
 
 # The partition's views once its flow has written them, else the planning abstract
-FL_VIEWS := $(sort $(wildcard $(BUILD)/trie_segment/views/trie_segment*.lef $(BUILD)/trie_segment/views/trie_segment*.lib))
+FL_VIEWS := $(sort $(wildcard $(BUILD)/trie_segment/views/trie_segment*.lef $(BUILD)/trie_segment/views/trie_segment*.lib \
+	$(BUILD)/trie_segment/views/trie_segment*.lib.insertion))
 
 # Synthesis, with the partition as a black box of its RTL ports
 # This stage has its own script because the common one cannot keep a partition

@@ -18,15 +18,22 @@ if { $::env(ROUTE_STEP) eq "global" } {
   # Route M2 to M7 for signals and M4 to M7 for the clock, M8 and M9 being supply only
   source $flow_dir/route_layers.tcl
 
-  # Double spacing on every non-leaf clock net
+  # Double spacing on every non-leaf clock net but the port branches
   # The tree builder gives its own root nets a rule, but not the nets of the split leaves,
-  # the balancing, the port branches, the memory taps and the trunk. Leaves stay on the
-  # default rule, since the tree stage keeps them within 30 um.
+  # the balancing, the memory taps and the trunk. Leaves stay on the default rule, since the
+  # tree stage keeps them within 30 um. The port branches (clk_port_*) keep the default rule
+  # too: they lie along the west edge, where the port nets already crowd the channel beside
+  # the next-hop memory, and with the rule the last full route of block run 28 did not end
+  # its overflow in 50 iterations until the router dropped the rule from them itself
+  # (GRT-0273 on clk_port_res_root_clk, clk_port_req_36_clk and clk_port_req_root_clk).
   create_ndr -name clock_spacing -spacing {M4:M7 *2}
   set clock_rule [[ord::get_db_block] findNonDefaultRule clock_spacing]
   set ruled 0
   foreach net [[ord::get_db_block] getNets] {
     if { [$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL" } {
+      continue
+    }
+    if { [string match clk_port_* [$net getName]] } {
       continue
     }
     set leaf 0
@@ -43,11 +50,26 @@ if { $::env(ROUTE_STEP) eq "global" } {
   }
   puts "route: double spacing on $ruled non-leaf clock nets"
   set congestion [expr { $::env(ALLOW_CONGESTION) ? "-allow_congestion" : "" }]
+
+  # Route every net again after a repair's changes are legalized
+  # On routed parasitics the repair commands legalize their changes and reroute them
+  # incrementally themselves, and that incremental route takes the overflow setting of the
+  # last global_route. Block run 28 stopped there with GRT-0232 inside repair_design, which
+  # had changed nothing, after a first route that had cleared its overflow in 16 extra
+  # iterations (run 26 stopped likewise with GRT-0116). The repairs therefore run with
+  # overflow allowed, every net is routed again after each of them (about two minutes),
+  # and the last full route, whose guides detailed routing takes, must end without overflow.
+  proc reroute { report } {
+    puts "route: global route of every net after repair"
+    global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $report
+    estimate_parasitics -global_routing
+  }
   puts "route: global route"
   global_route -congestion_iterations 30 -congestion_report_file $report_dir/congestion.rpt -verbose {*}$congestion
   estimate_parasitics -global_routing
   puts "route: at global route, before repair"
   report_corner_slacks
+  grt::set_allow_congestion 1
 
   # Design repair on the routed parasitics, then legalize and reroute the changes
   # Long nets to the partitions' edge pins, routed round their obstructions, broke the slew
@@ -58,10 +80,8 @@ if { $::env(ROUTE_STEP) eq "global" } {
     set start [clock seconds]
     repair_design
     puts "route: design repair took [expr { [clock seconds] - $start }] s"
-    global_route -start_incremental
     detailed_placement -max_displacement {1000 200}
-    global_route -end_incremental -congestion_report_file $report_dir/congestion_design.rpt
-    estimate_parasitics -global_routing
+    reroute $report_dir/congestion_design.rpt
   }
 
   # Timing repair on the routed parasitics
@@ -83,22 +103,22 @@ if { $::env(ROUTE_STEP) eq "global" } {
       puts "hold repair stopped: $message"
     }
     puts "route: timing repair took [expr { [clock seconds] - $start }] s"
-    global_route -start_incremental
     detailed_placement -max_displacement {1000 200}
-    global_route -end_incremental -congestion_report_file $report_dir/congestion_timing.rpt
-    estimate_parasitics -global_routing
+    reroute $report_dir/congestion_timing.rpt
 
     # Repair slew once more after hold repair
     # Hold buffers on the memory read words into the read station broke the slew limit on
     # 144 pins at sign-off, by up to 419 ps (block run 19).
     if { $::env(GRT_REPAIR_DESIGN) } {
       repair_design -slew_margin 10 -cap_margin 10
-      global_route -start_incremental
       detailed_placement -max_displacement {1000 200}
-      global_route -end_incremental -congestion_report_file $report_dir/congestion_slew.rpt
-      estimate_parasitics -global_routing
     }
   }
+
+  # Route every net again from scratch, now with no overflow allowed
+  puts "route: global route again, every net"
+  global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion_final.rpt -verbose {*}$congestion
+  estimate_parasitics -global_routing
   check_placement -verbose
 
   # Antennas. The kit has no antenna rules, so both find nothing unless that changes.

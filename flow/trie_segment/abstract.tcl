@@ -33,6 +33,16 @@ if {[info exists ::env(SPEF)]} {
 report_worst_slack -max
 report_worst_slack -min
 
+# The partition's own insertion: the mean clock arrival at its registers from the clock pin,
+# driven ideally as the model is, with the extracted parasitics. The block's tree is balanced
+# to its register mean less this figure, so the block reads it from the views.
+if {[info exists ::env(SPEF)]} {
+    set insertion [open $::env(TIMING_MODEL).insertion w]
+    puts $insertion [format "%.1f" [mean_clock_arrival clk]]
+    close $insertion
+    puts [format "abstract: insertion %.1f ps at corner %s" [mean_clock_arrival clk] $::env(CORNER)]
+}
+
 # Write the timing model
 write_timing_model -library_name $::env(DESIGN)_$::env(CORNER) -cell_name $::env(DESIGN) $::env(TIMING_MODEL)
 

@@ -174,7 +174,7 @@ SEGMENT_VIEWS_DIR := $(SEGMENT_BUILD)/views
 SEGMENT_PLACED_VIEWS_DIR := $(SEGMENT_BUILD)/views_placed
 SEGMENT_ABSTRACT = $(STAGE) --name $@-$(1) --stamp $(4)/$(1).stamp --log $(SEGMENT_BUILD)/logs/abstract_$(notdir $(4))_$(1).log \
 	  --inputs $(SEGMENT)/abstract.tcl common/read_sdc.tcl common/model_early_arcs.py $(SEGMENT_SDC) $(5) $(6) $(2) $(trie_segment_MACRO_LIBS) \
-	  --outputs $(4)/$(SEGMENT)_$(1).lib $(3) -- \
+	  --outputs $(4)/$(SEGMENT)_$(1).lib $(if $(6),$(4)/$(SEGMENT)_$(1).lib.insertion) $(3) -- \
 	  env $(SEGMENT_VIEWS) $(SEGMENT_PLACE) SDC="$(SEGMENT_SDC)" SKIP_DRIVING_CELLS=1 CORNER=$(1) CORNER_LIBS="$(2)" \
 	    INPUT=$(5) TIMING_MODEL=$(4)/$(SEGMENT)_$(1).lib $(if $(3),ABSTRACT_LEF=$(3)) $(if $(6),SPEF=$(6)) \
 	    $(if $(7),VIEW_SDC=$(7)) \

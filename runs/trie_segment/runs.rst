@@ -135,3 +135,14 @@ arc is an estimate. Cells and cell area leave out taps, endcaps and fill. DRC is
      - 1,213
      - 10,345
      - `Timing views for hold <timing_views.rst>`_
+   * - 12
+     - Rebuilt on the one rebudget (write bus 600 ps, read-back and lookup outputs held
+       35 and 20 ps after the clock); SIGNOFF PASS, views frozen
+     - +18.3
+     - 0
+     - +26.8
+     - 0
+     - 0
+     - 1,240
+     - 10,751
+     - `Partition rebuilt on the rebudget <rebudget.rst>`_
