@@ -174,6 +174,12 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# The new cells keep the one-site padding on each side that every placement stage of the block
+# uses. Legalized without it, the ECO of block run 26 stopped twice with DRT-1231 (a pin
+# without an access point) on cells that it had not touched, u_tag_ring.g_row[2].stored[3] and
+# _12272_, after 8 and 90 minutes of routing. A new cell abutting a routed one changes that
+# cell's pin access, which is the suspected cause; it is not yet shown.
+set_placement_padding -global -left 1 -right 1
 set start [clock seconds]
 detailed_placement -max_displacement {1000 200}
 foreach inst $locked {
