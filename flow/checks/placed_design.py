@@ -8,6 +8,9 @@ import tomllib
 
 from openroad import Design, Tech
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "common"))
+import pin_table  # noqa: E402
+
 PHYSICAL_TYPES = {"CORE_WELLTAP", "CORE_SPACER", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST"}
 PHYSICAL_NAMES = ("TAPCELL*", "FILLER*", "DECAP*")
 
@@ -203,6 +206,27 @@ if pins:
                      for bterm in net.getBTerms() for bpin in bterm.getBPins() for box in bpin.getBoxes()}
     record("supply pins", supply_layers == {pins["supply_layer"]},
            f"on {' '.join(sorted(supply_layers)) or 'no layer'}")
+
+    # Compare every pin with the committed table, or with the table given as third argument
+    if len(sys.argv) > 3:
+        table_path = sys.argv[3]
+    elif "table" in pins:
+        table_path = os.path.normpath(os.path.join(os.path.dirname(targets_path), pins["table"]))
+    else:
+        table_path = None
+    if table_path is None:
+        record("pin table", False, f"no table named in [pins] of {targets_path}")
+    else:
+        try:
+            table = pin_table.read_table(table_path)
+        except (OSError, ValueError) as error:
+            record("pin table", False, f"cannot read the table: {error}")
+        else:
+            placed_table, problems = pin_table.placed_pins(block)
+            differences = problems + pin_table.compare(placed_table, table)
+            record("pin table", not differences,
+                   f"{len(placed_table)} pins against {len(table)} rows of {table_path}"
+                   + (f", {len(differences)} differences: " + "; ".join(differences[:5]) if differences else ""))
 
 # Check routing layers
 routing = targets.get("routing")

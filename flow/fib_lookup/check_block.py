@@ -1,9 +1,13 @@
 # Block floorplan checks
 
 import itertools
+import os
 import sys
 
 import odb
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "common"))
+import pin_table  # noqa: E402
 
 # The plan's block is about 2:1, held here to 1.8 to 2.2
 ASPECT = 2.0
@@ -19,6 +23,8 @@ SIGNAL_LAYERS = ("M2", "M7")
 SUPPLY_LAYERS = ("M7", "M8", "M9")
 PARTITION_BLOCKED = ("M1", "M2", "M3", "M4", "M5", "M6")
 PIN_STRIP_UM = 1.0
+REPOSITORY = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", ".."))
+PIN_TABLE = os.path.join(REPOSITORY, "doc", "pins", "fib_lookup_pins.csv")
 
 
 def bits(name, width):
@@ -158,6 +164,19 @@ def check_pins(design):
         errors.append(f"pin {first} from the south is {order[first]}, planned {planned[first]}")
     print(f"  {len(order)} pins")
     return errors
+
+
+def check_pin_table(design, path):
+    try:
+        table = pin_table.read_table(path)
+    except (OSError, ValueError) as error:
+        return [f"cannot read the pin table: {error}"]
+    placed, problems = pin_table.placed_pins(design.block)
+    differences = problems + pin_table.compare(placed, table)
+    print(f"  {len(placed)} pins against {len(table)} rows of {path}")
+    if len(differences) > 5:
+        return differences[:5] + [f"{len(differences) - 5} more differences"]
+    return differences
 
 
 def on_track(design, layer, box):
@@ -313,11 +332,13 @@ def check_layers(design):
 
 def main():
     design = Block(sys.argv[1])
+    table = sys.argv[2] if len(sys.argv) > 2 else PIN_TABLE
     checks = [
         ("aspect ratio", check_aspect),
         ("partition gaps", check_gaps),
         ("partition grid", check_partitions),
         ("pin order", check_pins),
+        ("pin table", lambda design: check_pin_table(design, table)),
         ("macros", check_macros),
         ("routing layers", check_layers),
     ]
