@@ -420,3 +420,35 @@ which sign-off times in the shift mode.
      - 0
      -
      - `Block routed, streamed and signed off <routed.rst>`_
+   * - 29
+     - The frozen partition (run 12), run 28's interface branches, insertion read from the views
+     - Clock tree
+     - -60.3
+     - +1.7
+     - -23,593
+     - +8.4
+     -
+     - 15,043
+     - `Block run 29 <run29.rst>`_
+   * - 29
+     - Repairs with overflow allowed and every net routed again after each, port branches on
+       the default rule
+     - Global route
+     - -326.3
+     - -326.3
+     - -84,877
+     - -24.9
+     - 0
+     - 15,790
+     - `Block run 29 <run29.rst>`_
+   * - 29
+     - Detailed route (0 violations, 79.2 min), final stage from the detailed route, sign-off
+       stopped for memory before ir and drc
+     - Routed
+     - -143.5
+     - -112.6
+     - -50,702
+     - -16.7
+     - 0
+     -
+     - `Block run 29 <run29.rst>`_
