@@ -211,4 +211,4 @@ Run 26 against run 29, at sign-off:
 The tree did what it was built for, and the timing and slew classes got worse. Both worse
 classes are long nets in the crowded west column and south band, as the global-route section
 explains. The ECO stage is the flow's repair for them on extracted parasitics; see below.
-The scan shift check (``make scan-check``) passed on the final netlists of this layout: every chain of both levels shifts, and the cut and swapped chains are caught (5 of 5 runs).
+The scan shift check (``make scan-check``) passed on the final netlists of this layout: every chain of both levels shifts, and the three broken chains of the check (two cut, one swapped) are caught (5 of 5 runs).

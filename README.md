@@ -43,7 +43,7 @@ typical-only views, so memory paths are estimates at every stage.
 | Coverage | 90% of lines and branches | block 99.5% and 98.7%, partition 100% | runs/function/bench_and_mutants.rst |
 | Mutants | 26 of 30, 14 of 20 in control | block 28 and 18, partition 27 and 19 | runs/function/bench_and_mutants.rst |
 | Flat timing, four partitions, routed | every port group met | on the rebudget: setup -167.8 ps in the hi instances' write bus (block side 573.7 ps), met elsewhere; hold at FF -12.1 and -14.7 ps in the hi instances' read-back, block -18.6 ps; block setup -167.8 ps. On the old budget (run 26): hold -13.2 ps, setup -40.1 ps | fib_lookup run 29 (tests/flat_timing on the layout without the ECO) and run 26; tables in the specification, section Partition timing budget |
-| Scan shift through every chain | every chain shifts | both levels' routed netlists pass (5 of 5 runs, the two broken chains caught) | fib_lookup run 29 before the ECO (`make scan-check`); runs/scan/final_shift.rst |
+| Scan shift through every chain | every chain shifts | both levels' routed netlists pass (5 of 5 runs: both levels shift, and three broken chains are caught) | fib_lookup run 29 before the ECO (`make scan-check`); runs/scan/final_shift.rst |
 
 ## Closed and open
 
