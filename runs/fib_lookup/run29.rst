@@ -212,3 +212,45 @@ The tree did what it was built for, and the timing and slew classes got worse. B
 classes are long nets in the crowded west column and south band, as the global-route section
 explains. The ECO stage is the flow's repair for them on extracted parasitics; see below.
 The scan shift check (``make scan-check``) passed on the final netlists of this layout: every chain of both levels shifts, and the three broken chains of the check (two cut, one swapped) are caught (5 of 5 runs).
+
+Clock arrivals at the port registers
+------------------------------------
+
+``tests/clock/run.sh`` on the layout without the ECO (both levels' netlists and parasitics,
+``func``) agrees with sign-off: 9 request-port registers are over at SS, and none at TT or FF.
+
+.. list-table:: Worst distance from the block register mean (ps; limit 47.05)
+   :header-rows: 1
+
+   * - Port registers
+     - SS
+     - TT
+     - FF
+   * - Request (146)
+     - 48.5 (9 over)
+     - 38.3
+     - 32.5
+   * - Result (51)
+     - 19.1
+     - 18.8
+     - 16.8
+   * - Register port (147)
+     - 31.6
+     - 25.0
+     - 24.0
+   * - Partition instances, from the block mean
+     - 18.4 to 19.8
+     - 24.0 to 25.4
+     - 28.0 to 29.2
+
+The late request registers lie at the end of the request branch (622 to 675 ps at SS against
+a branch mean of 634 ps). Runs 21 and 26 read 82.3 and 100.2 ps at SS.
+
+ECO of run 26, third attempt
+----------------------------
+
+The ECO run on run 26's routed database (before the padding was added) was stopped in its third
+detailed route, which had reached 474 violations at its 4th iteration and stayed there through
+its 11th: 149 M1 and 314 M2 metal-spacing markers, 11 shorts. A spacing marker on M1 that the
+router cannot clear is what a new cell abutting a routed one would give, which fits the
+suspected cause of its DRT-1231 stops.
