@@ -6,7 +6,7 @@ SIGNOFF_CORES ?= 8
 OUT := build/signoff-runs
 
 .PHONY: help ci ci-model ci-function ci-flow model-check tb-data bench mutants early place-partition place-block checks \
-	bench-levels6 xcheck scan-check flat-timing clock-report wells targets layout signoff clean
+	bench-levels6 xcheck scan-check flat-timing clock-report wells targets layout signoff handoff clean
 
 help:
 	@echo "make ci            the continuous-integration test (README)"
@@ -16,6 +16,7 @@ help:
 	@echo "make bench-levels6     testbench at six trie levels"
 	@echo "make place-partition | place-block   flows through placement"
 	@echo "make signoff       every level to GDS, sign-off and own checks"
+	@echo "make handoff       integration views of both levels and their manifest in build/handoff"
 
 # Reference model
 model-check:
@@ -88,6 +89,15 @@ signoff: layout
 	done; \
 	echo "signoff: $$( [ $$status = 0 ] && echo every step passed || echo a step failed, see above)"; \
 	exit $$status
+
+# Views for chip integration from the frozen partition and the block's final databases
+HANDOFF_DIR ?= build/handoff
+HANDOFF_BLOCK ?= build/flow/fib_lookup
+TRIE_SEGMENT_RUN ?= 12
+FIB_LOOKUP_RUN ?= 29
+handoff:
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_BLOCK=$(HANDOFF_BLOCK) TRIE_SEGMENT_RUN=$(TRIE_SEGMENT_RUN) \
+	  FIB_LOOKUP_RUN=$(FIB_LOOKUP_RUN) THREADS=$(THREADS) bash flow/handoff/run.sh
 
 # Continuous integration, in three groups that run side by side
 ci:
