@@ -829,7 +829,7 @@ rebuilt on it and signed off (setup +18.3 ps at SS, hold +26.8 ps at FF), and it
 frozen from that run; the block, the flat timing and the hand-off use them in all four places.
 The write bus keeps 341 ps inside the partition, which is where its setup slack went (run 11:
 +50.1 ps). Block run 29 is the first block routed on the frozen partition. Its flat slack on
-the new budget, before the block's post-route ECO, is below.
+the new budget, after the block's post-route ECO, is below.
 
 .. list-table:: Flat slack on the routed block of run 29, new budget, SS setup and FF hold (ps)
    :header-rows: 1
@@ -840,32 +840,33 @@ the new budget, before the block's post-route ECO, is below.
      - ``u_src_hi``
      - ``u_src_lo``
    * - Lookup in
-     - 178.7 / 100.0
-     - 267.0 / 115.9
-     - 193.9 / 98.6
-     - 236.2 / 104.6
+     - 262.9 / 100.3
+     - 331.0 / 115.4
+     - 239.7 / 99.0
+     - 328.0 / 101.4
    * - Write bus
-     - -167.8 / 111.2
-     - 51.4 / 101.0
-     - -167.5 / 89.1
-     - 52.1 / 100.2
+     - 42.5 / 110.1
+     - 257.0 / 101.5
+     - 42.7 / 89.7
+     - 257.4 / 100.7
    * - Read-back
-     - 455.6 / -12.1
-     - 350.4 / 8.4
-     - 440.4 / -14.7
-     - 328.6 / 4.7
+     - 456.3 / -2.0
+     - 351.1 / 13.5
+     - 441.1 / 1.3
+     - 357.3 / 11.3
    * - Lookup out
      - 363.4 / 128.2
-     - 167.6 / 5.0
-     - 347.1 / 131.7
-     - 486.6 / 1.8
+     - 166.1 / 13.2
+     - 346.3 / 129.0
+     - 487.6 / 12.8
 
-The new budget does not hold yet. The hi instances' write bus misses setup because the block
-side of run 29 takes 573.7 ps against its 600 ps: its words are driven across ``u_src_hi`` by
-single inverters, which break the slew limit, and the block's ECO had not yet repaired them. The
-read-back words now meet hold in the lo instances and miss it by up to 14.7 ps in the hi ones,
-whose block side is shorter (124 ps at FF, against 155 to 183 ps in the lo instances). The rebudget is not revised again: these misses are
-on the block's side of each group.
+Every group meets setup, with at least 42.5 ps in the hi instances' write bus. Hold is met in
+every group but the read-back words of ``u_dst_hi`` at FF (-2.0 ps), where the block side is
+the shortest (124 ps at FF, against 150 to 169 ps in the lo instances). Before the ECO the hi
+instances' write bus missed setup by 167.8 ps, because single inverters drove its words across
+``u_src_hi`` and broke the slew limit. The block's own paths read -32.8 ps of setup at SS and
+-6.8 ps of hold at FF in the same run. The rebudget is not revised again, since the remaining
+miss is on the block's side of its group.
 
 Power
 -----

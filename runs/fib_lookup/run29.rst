@@ -254,3 +254,89 @@ detailed route, which had reached 474 violations at its 4th iteration and stayed
 its 11th: 149 M1 and 314 M2 metal-spacing markers, 11 shorts. A spacing marker on M1 that the
 router cannot clear is what a new cell abutting a routed one would give, which fits the
 suspected cause of its DRT-1231 stops.
+
+ECO
+---
+
+The ECO stage (``fib_lookup-eco``) ran through on its second start, by ``make``:
+
+* Design repair on the extracted parasitics found 116 slew violations, resized 63 cells and
+  inserted 32 buffers on 54 nets.
+* Setup repair, without buffer removal, took the functional setup from -112.6 to -35.4 ps on
+  its estimates (12 buffers, 63 cells resized or swapped to another threshold).
+* Hold repair inserted 247 buffers and met hold at FF with its 10 ps margin on its estimates.
+* Legalization of the 361 new and resized cells kept the one-site padding, and moved no other
+  cell. 777 nets were unrouted and routed again.
+* Detailed route: 3,866 violations after iteration 0 and none at the end, in 3,466 s at 12
+  threads. No pin lacked an access point.
+
+::
+
+   eco: 105 cells resized, 291 buffers inserted, 0 cells removed, 777 nets changed
+   eco: detailed route 1 took 3466 s
+   eco: 0 violations after detailed route, 0 nets unrouted for pin access
+
+Sign-off after the ECO
+----------------------
+
+``signoff run signoff/fib_lookup.toml -j 10 --record`` on the final stage's files::
+
+   SIGNOFF FAIL fib_lookup (not signed off): 25 passed; failed: electrical; open: lvs, slack, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+Electrical failed only on the capacitance row (``nothing fails under the pending row ...:
+remove the row``), which is removed. With the rows updated to these figures, ``--only
+electrical,slack,clocks,lvs`` gave ``open: lvs, slack, clocks, electrical``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 26
+     - Run 29, before the ECO
+     - Run 29, after the ECO
+   * - Setup, SS, ``func`` (ps)
+     - -40.1 on 7
+     - -112.6 on 9
+     - -32.8 on 3
+   * - Output setup, SS (ps)
+     - met
+     - -42.4
+     - -24.9 (``scan_out[1]``)
+   * - Hold, FF (ps)
+     - -15.0 on 16
+     - -16.7 on 53
+     - -3.9 on 8
+   * - Hold, TT (ps)
+     - met
+     - -2.3 on 1
+     - met
+   * - Port skew, SS (ps)
+     - 100.2 (13 over)
+     - 48.5 (9 over)
+     - 48.0 (9 over)
+   * - Slew over 320 ps at SS
+     - 49 pins, up to 510.9 ps
+     - 87 pins, up to 835.2 ps
+     - 5 pins, up to 450.7 ps
+   * - Capacitance
+     - met
+     - 10 pins over
+     - met
+   * - Power, TT (mW)
+     - 143.5
+     - not run
+     - 142.4
+   * - DRC deck, ir
+     - pass
+     - not run
+     - pass
+
+The lvs ``wells`` item read 884 n-wells again. Flat timing after the ECO (the specification's
+table) meets setup in every port group and hold in every group but the read-back words of
+``u_dst_hi`` (-2.0 ps at FF); the block's own paths read -32.8 ps of setup at SS and -6.8 ps of
+hold at FF. The clock report reads 48.0 ps at SS on the request port. The scan shift, the
+four-state reset (``make xcheck``), the targets (9 passed, 1 reported), the wells check (3
+passed) and ``make handoff`` (94 s) passed on this layout.
+
+Not done: the ECO's repair of the last setup and hold misses (a second round), and any change
+to the west column.

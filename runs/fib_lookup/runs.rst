@@ -452,3 +452,13 @@ which sign-off times in the shift mode.
      - 0
      -
      - `Block run 29 <run29.rst>`_
+   * - 29
+     - Post-route ECO (291 buffers, 105 resized, 777 nets rerouted, 0 violations), full sign-off
+     - Routed
+     -
+     - -32.8
+     -
+     - -3.9
+     - 0
+     -
+     - `Block run 29 <run29.rst>`_

@@ -9,11 +9,11 @@ software updates every table through a four-phase register port while lookups fl
 The trie segment `trie_segment` is a hardened partition placed four times in the block
 (`u_dst_hi`, `u_dst_lo`, `u_src_hi`, `u_src_lo`). The design holds 41 SRAMs.
 
-![Routed block (run 29, before the ECO): four trie segments around the spine, signals over the lower segments on M7, the band along the south edge and the table memories in the east column](runs/fib_lookup/fib_lookup_routed.png)
+![Routed block (run 29, after its ECO): four trie segments around the spine, signals over the lower segments on M7, the band along the south edge and the table memories in the east column](runs/fib_lookup/fib_lookup_routed.png)
 
 ## Targets and results
 
-Figures come from commits up to acb2c12 (partition run 12 and block run 29, both built by `make` with the flow of that commit; block run 29's sign-off read the layout of its detailed route, before the ECO stage) and the runs they name (runs/README.rst gathers them). Older rows name their run.
+Figures come from block run 29 and partition run 12, both built by `make` with the flow of commit b2bc6ed (block run 29 signed off after its ECO stage, with `--record`), and from the runs that older rows name (runs/README.rst gathers them).
 Timing before routing uses estimated parasitics. Every memory arc rests on the memories'
 typical-only views, so memory paths are estimates at every stage.
 
@@ -23,16 +23,16 @@ typical-only views, so memory paths are estimates at every stage.
 | Throughput | 15 lookups in 16 cycles | 15.000 | runs/function/bench_and_mutants.rst |
 | Partition setup at SS, 1.0625 GHz, 5% OCV, 28 ps | slack at least 0 | +18.3 ps (routed, signed off, on the rebudget) | trie_segment run 12 |
 | Partition hold at FF, 8 ps | slack at least 0 | +26.8 ps (routed, signed off) | trie_segment run 12 |
-| Block setup at SS, routed, functional | slack at least 0 | -112.6 ps on 9 of 8,304 endpoints (read-back words into `reg_rdata`); output `scan_out[1]` -42.4 ps | fib_lookup run 29, sign-off without the ECO |
-| Block hold, routed | slack at least 0 | met at SS; -2.3 ps at TT (1 endpoint); -16.7 ps at FF (53 endpoints, read-back words into the read station) | fib_lookup run 29, sign-off without the ECO |
-| Block detailed route | no violation | 0 (79.2 min at 12 threads) | fib_lookup run 29 |
-| Block DRC deck | no marker | not run on run 29 (the sign-off run was stopped for memory before drc); passed on run 26 | fib_lookup run 26, sign-off |
-| Block clock tree | port skew at most 47 ps, clock slew at most 60 ps at TT | port skew 48.5 ps at SS (9 of 360 over), met at TT and FF; clock slew met | fib_lookup run 29, sign-off |
-| Block slew | at most 320 ps | 87 pins over at SS, up to 835.2 ps; capacitance 10 pins over | fib_lookup run 29, sign-off |
-| Block sign-off | SIGNOFF PASS | not signed off: of the 25 checks that reported, 18 pass and 3 are not applicable; slack and electrical fail, clocks and lvs are open on their rows; the run was stopped for memory before ir, drc and the checks after them reported | fib_lookup run 29; runs/fib_lookup/run29.rst |
+| Block setup at SS, routed, functional | slack at least 0 | -32.8 ps on 3 of 8,304 endpoints (read-back words into `reg_rdata`); output `scan_out[1]` -24.9 ps | fib_lookup run 29, sign-off |
+| Block hold, routed | slack at least 0 | met at SS and TT; -3.9 ps at FF (8 endpoints, read-back words into the read station) | fib_lookup run 29, sign-off |
+| Block detailed route | no violation | 0 (79.2 min at 12 threads), and 0 after the ECO (291 buffers, 105 cells resized, 777 nets rerouted in 58 min) | fib_lookup run 29 |
+| Block DRC deck | no marker | passed (212 of 1,058 windows, as the deck samples) | fib_lookup run 29, sign-off |
+| Block clock tree | port skew at most 47 ps, clock slew at most 60 ps at TT | port skew 48.0 ps at SS (9 of 360 over), met at TT and FF; clock slew met | fib_lookup run 29, sign-off; `make clock-report` |
+| Block slew | at most 320 ps | 5 pins over at SS, up to 450.7 ps (read station inputs); capacitance met | fib_lookup run 29, sign-off |
+| Block sign-off | SIGNOFF PASS | not signed off: 25 checks pass; slack, clocks and lvs open on their rows; electrical failed only on a pending row with nothing left under it, since removed; with the rows updated, `--only electrical,slack,clocks,lvs` gives each OPEN | fib_lookup run 29; runs/fib_lookup/run29.rst |
 | Static IR drop, partition share | at most 0.5% | 0.256% VDD, 0.404% VSS | trie_segment run 8, sign-off ir passes on run 11 |
-| Static IR drop, block share | at most 2.5% | 1.83% VDD, 1.91% VSS (worst at `u_dst_lo`); ir passes on run 26 | fib_lookup runs 21 and 26, sign-off |
-| Block power, TT, workload | (recorded) | 143.5 mW | fib_lookup run 26, sign-off |
+| Static IR drop, block share | at most 2.5% | 1.83% VDD, 1.91% VSS (worst at `u_dst_lo`, run 21); ir passes on run 29 | fib_lookup runs 21 and 29, sign-off |
+| Block power, TT, workload | (recorded) | 142.4 mW | fib_lookup run 29, sign-off |
 | SLVT share | at most 32% of cells | partition 0.0% (routed), block 0.3% (routed) | runs/targets/targets.rst; fib_lookup run 21 |
 | Partition utilization | 53% | 53.8% placed with scan, 56.1% routed | runs/targets/targets.rst |
 | Partition outline | about 2:1 | 168.048 x 83.160 um (2.02:1) | trie_segment run 4 |
@@ -42,8 +42,8 @@ typical-only views, so memory paths are estimates at every stage.
 | Block's own cells (estimate 12,000) | estimate | 9,189 at synthesis, 12,058 placed, 16,384 routed | fib_lookup runs 18 and 21 |
 | Coverage | 90% of lines and branches | block 99.5% and 98.7%, partition 100% | runs/function/bench_and_mutants.rst |
 | Mutants | 26 of 30, 14 of 20 in control | block 28 and 18, partition 27 and 19 | runs/function/bench_and_mutants.rst |
-| Flat timing, four partitions, routed | every port group met | on the rebudget: setup -167.8 ps in the hi instances' write bus (block side 573.7 ps), met elsewhere; hold at FF -12.1 and -14.7 ps in the hi instances' read-back, block -18.6 ps; block setup -167.8 ps. On the old budget (run 26): hold -13.2 ps, setup -40.1 ps | fib_lookup run 29 (tests/flat_timing on the layout without the ECO) and run 26; tables in the specification, section Partition timing budget |
-| Scan shift through every chain | every chain shifts | both levels' routed netlists pass (5 of 5 runs: both levels shift, and three broken chains are caught) | fib_lookup run 29 before the ECO (`make scan-check`); runs/scan/final_shift.rst |
+| Flat timing, four partitions, routed | every port group met | on the rebudget: setup met in every group (at least +42.5 ps, the hi instances' write bus); hold at FF met but in `u_dst_hi` read-back (-2.0 ps); block's own paths setup -32.8 ps, hold -6.8 ps at FF. On the old budget (run 26): hold -13.2 ps, setup -40.1 ps | fib_lookup runs 29 and 26 (`make flat-timing`); tables in the specification, section Partition timing budget |
+| Scan shift through every chain | every chain shifts | both levels' routed netlists pass (5 of 5 runs: both levels shift, and three broken chains are caught) | fib_lookup run 29, before and after its ECO (`make scan-check`); runs/scan/final_shift.rst |
 
 ## Closed and open
 
@@ -76,15 +76,18 @@ Block run 29 is the block rebuilt by `make` on the frozen partition with the int
 of run 28 (runs/fib_lookup/run29.rst). Global route now repairs with overflow allowed and
 routes every net again after each repair, since the repairs' own incremental routes had
 stopped runs 26 and 28 (`GRT-0116`, `GRT-0232`), and the port branches keep the default
-routing rule. Detailed route ended without violations in 79 minutes. Port skew is 48.5 ps at SS
-with 9 port registers over, and met at TT and FF (run 26: 100.2 ps with 13 over). Setup and slew
-are worse than in run 26: the read-back words to the register port detour through the spine,
-because the west column and the south band are crowded, and the write-bus words to the hi
-partitions are driven across `u_src_hi` by single inverters. The ECO stage, which repairs slew,
-setup and hold on the extracted parasitics, now gets through its repair on the block
-(-35.4 ps of functional setup and hold met on the repair's estimates) but its reroute of the
-777 changed nets had not ended when these figures were taken; sign-off ran on the layout
-without it, and was stopped for memory before ir and drc.
+routing rule. Detailed route ended without violations in 79 minutes. The post-route ECO stage
+now runs through on the block: it repaired slew, setup and hold on the extracted parasitics
+(291 buffers, 105 cells resized) and rerouted the 777 changed nets without a violation in 58
+minutes. Its full sign-off (`--record`, runs/signoff.csv) passed 25 checks. Slack, clocks and
+lvs are open on their rows, and electrical failed only on the capacitance row, which had nothing
+left to cover and is removed; with the updated rows, a run of those four groups alone gives each
+of them OPEN. Setup misses by 32.8 ps on 3 endpoints, hold by 3.9 ps at FF on 8, port skew is
+48.0 ps at SS with 9 registers over (run 26: 100.2 ps with 13), and 5 pins are over the slew
+limit. Of the own checks on run 29, the scan shift, the four-state reset, the targets, the wells
+and `make handoff` pass; flat timing meets every port group but the read-back hold of
+`u_dst_hi` (-2.0 ps) and fails on the block's own paths (setup -32.8 ps, hold -6.8 ps), and the
+clock report fails on the 9 late request registers.
 
 The RTL is frozen at commit 6703b9a. The specification (section Outlines at RTL freeze) gives
 each level's outline. Any later RTL change needs a reason from a report, a review finding or a
@@ -120,20 +123,18 @@ Closed:
 
 Open (block run 29, each with its pending row where sign-off judges it):
 
-* Timing: functional setup -112.6 ps at SS on 9 endpoints (the read-back words into
-  `reg_rdata`), the output `scan_out[1]` -42.4 ps, hold -16.7 ps at FF on 53 endpoints (the
-  read-back words into the read station) and -2.3 ps at TT on one scan link. Flat timing on
-  the rebudget fails setup in the hi instances' write bus (-167.8 ps) and hold in their
-  read-back words (-14.7 ps).
-* Slew: 87 pins over 320 ps at SS, up to 835.2 ps, and 10 pins over the capacitance limit: the
-  write-bus words to the hi partitions and the read-back select into `reg_rdata`.
-* The post-route ECO stage (`fib_lookup-eco`) now repairs on the block: buffer removal is left
-  out of its setup repair, because removing a buffer merged two nets' global routes and
-  stopped with `GRT-0703`. Its detailed route of the changed nets re-examines the whole die
-  (iteration 0 alone takes 25 to 40 minutes), and on run 26 it stopped twice with `DRT-1231`
-  on cells that it had not touched. New cells now keep the block's one-site padding, the
-  suspected cause; this is not yet shown.
-* Port skew: 48.5 ps at SS with 9 of 360 port registers over, met at TT and FF.
+* Timing: functional setup -32.8 ps at SS on 3 endpoints (the read-back words into
+  `reg_rdata`), the output `scan_out[1]` -24.9 ps, and hold -3.9 ps at FF on 8 endpoints (the
+  read-back words into the read station). Flat timing misses hold by 2.0 ps in the read-back
+  words of `u_dst_hi`. The read-back words to the register port detour through the spine,
+  because the west column and the south band are crowded at global route (-326 ps there).
+* Slew: 5 pins over 320 ps at SS, up to 450.7 ps, on read station inputs.
+* The ECO's detailed route re-examines the whole die (58 minutes on run 29). On run 26, before
+  new cells kept the block's one-site padding, it stopped twice with `DRT-1231` and then stayed
+  at 474 spacing markers; run 29's ECO, with the padding, had neither. That the padding is the
+  cause is suspected, not shown.
+* Port skew: 48.0 ps at SS with 9 of 360 port registers over (the end of the request branch),
+  met at TT and FF.
 * Sign-off's lvs `wells` item reads 884 partition n-wells as untapped at the block on run 29
   (852 on run 26; a 'tool:' pending row, tried again with signoff 1.6d). tests/wells stands in:
   every n-well of the block's own cells touches a block tap.
@@ -159,7 +160,17 @@ Open (block run 29, each with its pending row where sign-off judges it):
 | `make place-partition`, `make place-block` | The physical flow through detailed placement |
 | `make layout` | Both levels to GDS, the partition's views first |
 | `make signoff` | Every level to GDS, the full sign-off at both levels and the project's own checks |
-| `make targets`, `make xcheck`, `make scan-check`, `make flat-timing`, `make wells` | The project's own checks on the final databases, netlists and streams |
+| `make targets`, `make xcheck`, `make scan-check`, `make flat-timing`, `make wells`, `make clock-report` | The project's own checks on the final databases, netlists and streams |
+| `make handoff` | The views for chip integration, built from the final databases into build/handoff (about 95 s) |
+
+`make handoff` writes, under build/handoff, `trie_segment/` (GDS, LEF, Liberty at slow,
+typical and fast, netlist, SPEF and both SDC files, copied from the frozen partition after
+their checksums are compared with the partition's run record) and `fib_lookup/` (GDS with the
+four partitions merged, a LEF abstract with the signal pins on the west edge, M1 to M7
+obstructed and the supplies as M8 and M9 pins, Liberty at the three corners, each written in a
+session of its own without a driving cell, netlist, SPEF and both SDC files), then
+`MANIFEST.csv` with each file's size, SHA-256, level, run and commit. On run 29 it took 94 s.
+The SDC files source `/opt/signoff/sdc.tcl` for their port budgets.
 
 The documents are in doc/: the specification (`doc/specification.rst`), the interface
 specification (`doc/interface.rst`) and the design review table (`doc/design_review.rst`).
