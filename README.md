@@ -196,4 +196,4 @@ only Python's standard library.
 * the block's flow through detailed placement and its floorplan checks;
 * `signoff run --early` on the placed database of each level.
 
-A clean clone with an empty HOME passed in about 8 minutes here on 15 cores (commit 9ce5a3d).
+A clean clone with an empty HOME passed in about 5 minutes here on 15 cores (commit cc8b824).
