@@ -471,9 +471,11 @@ The scan flop has only an inverting output, which drives the next flop's scan in
 stage inverts. A bit sampled from ``scan_in[j]`` at edge *t* is driven on ``scan_out[j]`` from
 edge *t* + *N* - 1, where *N* is the length of the chain, and is inverted when *N* is odd.
 
-Chain *j* of the block first passes through chain *j* mod 2 of partition *j* / 2, in the order
-``u_dst_hi``, ``u_dst_lo``, ``u_src_hi``, ``u_src_lo``, and then through one eighth of the
-block's own flops. Each partition has two chains, ``scan_in[k]`` to ``scan_out[k]``, of half its
+Chain *j* of the block passes through chain *j* mod 2 of partition *j* / 2, in the order
+``u_dst_hi``, ``u_dst_lo``, ``u_src_hi``, ``u_src_lo``, and through one eighth of the block's
+own flops. The block's flops are stitched by placement, so the partition chain sits between
+the block flops nearest the partition's scan pins, with some of them before it and the rest
+after it. Each partition has two chains, ``scan_in[k]`` to ``scan_out[k]``, of half its
 flops each. The register that samples ``rst_n`` never starts or ends a chain. The layout flow
 writes the order of each chain to a chain file, from which the chain lengths are taken.
 

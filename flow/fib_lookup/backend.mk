@@ -60,12 +60,13 @@ $(FL)-route-detail: $(FL)-route-global
 	  stdbuf -oL -eL openroad -no_splash -no_init -exit -threads $(FL_ROUTE_THREADS) $(FL)/route_detail.tcl
 
 # Fill, final database, DEF, netlists and extracted parasitics
-# The final stage reads the timing ECO's database. FL_ECO=0 reads the detailed route's
-# instead, for a run that has to stop before the ECO.
-FL_ECO ?= 1
-FL_FINAL_INPUT := $(FL_BUILD_BACKEND)/$(if $(filter 1,$(FL_ECO)),7_eco.odb,7_route.odb)
+# The final stage reads the second timing ECO round's database. FL_ECO=1 reads the first
+# round's, and FL_ECO=0 the detailed route's, for a run that has to stop earlier.
+FL_ECO ?= 2
+FL_FINAL_INPUT := $(FL_BUILD_BACKEND)/$(if $(filter 2,$(FL_ECO)),7_eco2.odb,$(if $(filter 1,$(FL_ECO)),7_eco.odb,7_route.odb))
+FL_FINAL_AFTER := $(if $(filter 2,$(FL_ECO)),$(FL)-eco2,$(if $(filter 1,$(FL_ECO)),$(FL)-eco,$(FL)-route-detail))
 FL_FINAL_FILES := $(addprefix $(FL_BUILD_BACKEND)/,final.odb final.def final.v final_logic.v final.spef)
-$(FL)-final: $(if $(filter 1,$(FL_ECO)),$(FL)-eco,$(FL)-route-detail)
+$(FL)-final: $(FL_FINAL_AFTER)
 	@$(STAGE) --name $@ --stamp $(FL_BUILD_BACKEND)/final.stamp --log $(FL_BACKEND_LOGS)/8_final.log \
 	  --inputs $(FL_BACKEND_SCRIPTS) $(FL)/final.tcl $(FL_FINAL_INPUT) \
 	  --outputs $(FL_FINAL_FILES) -- \

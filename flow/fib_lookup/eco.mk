@@ -18,3 +18,26 @@ $(FL)-eco: $(FL)-route-detail
 	  sh -c '$(FL_OPENROAD) $(FL)/eco_extract.tcl && \
 	    env THREADS=$(FL_ROUTE_THREADS) stdbuf -oL -eL openroad -no_splash -no_init -exit \
 	      -threads $(FL_ROUTE_THREADS) $(FL)/eco.tcl'
+
+# Second round on the first round's routed result
+# The first round repairs on placement estimates of the nets that it changes, and run 29
+# came out of it 14 ps short of its own hold figure at FF. The second round sees those nets
+# extracted, and it also moves clock pins (eco_clock.tcl): late launches onto the net above
+# their leaf, and the leaves of late port registers one size up.
+FL_ECO2_DIR := $(FL_BUILD_BACKEND)/eco2
+FL_ECO2_ENV := ECO_CLOCK=1 CLOCK_ADVANCE_MARGIN_PS=10 CLOCK_ADVANCE_SETUP_PS=150 \
+	PORT_SKEW_LIMIT_PS=47.05 PORT_SKEW_GUARD_PS=3
+
+.PHONY: $(FL)-eco2
+$(FL)-eco2: $(FL)-eco
+	@mkdir -p $(FL_BACKEND_REPORTS) $(FL_ECO2_DIR)
+	@$(STAGE) --name $@ --stamp $(FL_BUILD_BACKEND)/7_eco2.stamp --log $(FL_BACKEND_LOGS)/7_eco2.log \
+	  --inputs $(FL_BACKEND_SCRIPTS) $(FL)/route_layers.tcl $(FL)/eco_extract.tcl $(FL)/eco.tcl \
+	    $(FL)/eco_clock.tcl $(FL_BUILD_BACKEND)/7_eco.odb \
+	  --outputs $(FL_BUILD_BACKEND)/7_eco2.odb -- \
+	  $(FL_BACKEND_ENV) $(FL_ECO2_ENV) SETUP_MARGIN_PS=$(FL_ECO_SETUP_MARGIN) \
+	    INPUT=$(FL_BUILD_BACKEND)/7_eco.odb SPEF_DIR=$(FL_ECO2_DIR) OUTPUT=$(FL_BUILD_BACKEND)/7_eco2.odb \
+	    REPORT_DIR=$(FL_BACKEND_REPORTS)/eco2 \
+	  sh -c '$(FL_OPENROAD) $(FL)/eco_extract.tcl && \
+	    env THREADS=$(FL_ROUTE_THREADS) stdbuf -oL -eL openroad -no_splash -no_init -exit \
+	      -threads $(FL_ROUTE_THREADS) $(FL)/eco.tcl'

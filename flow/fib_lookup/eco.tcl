@@ -80,6 +80,14 @@ if { ![grt::have_routes] } {
 }
 global_route -start_incremental
 
+# Move clock pins in the second round only
+if { [info exists ::env(ECO_CLOCK)] && $::env(ECO_CLOCK) } {
+  source $flow_dir/eco_clock.tcl
+  puts "eco: after the clock moves, on the extracted parasitics of the other nets"
+  report_corner_slacks
+  report_functional_setup
+}
+
 # Slew and capacitance on the extracted parasitics
 # The global route's repair works on estimates: block run 26 left 49 pins over the slew
 # limit after detailed routing, up to 510.9 ps on the read-back select into reg_rdata.

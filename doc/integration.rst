@@ -1,0 +1,581 @@
+Forwarding lookup block integration notes
+=========================================
+
+The forwarding lookup block (``fib_lookup``) is delivered as a hard block with one clock and one
+synchronous reset. Its 369 signal pins lie in one row on the west edge on M4, and its supplies
+are M8 and M9 straps that cover the whole outline. Inside, it contains four placements of the
+hardened trie segment (``trie_segment``) and five table memories, and it routes its signals on
+M1 to M7. You place it as one macro, feed it from bumps over its M9 straps, clock it from a tree
+that is balanced against its insertion delay, and connect its ports to the header parser, the
+action stage and the host's register bus. The function of each port is defined in the interface
+specification, section Block ports.
+
+Figures in this document come from block run 29 after its ECO stage and partition run 12, both
+built with the flow of commit b2bc6ed, unless another run is named. The block is not signed off
+yet. Its open items and the figures that the next block run will change are gathered in the
+section Known limitations and open items.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views from the final databases into ``build/handoff``. The file
+``MANIFEST.csv`` there lists each view with its size, SHA-256, level, run and commit, and you
+should check the files you receive against it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in ``build/handoff``
+     - Content
+   * - ``fib_lookup/fib_lookup.gds``
+     - Layout of the block, with the four partitions merged
+   * - ``fib_lookup/fib_lookup.lef``
+     - Abstract with the signal pins on M4, M1 to M7 obstructed, and VDD and VSS as M8 and M9
+       pins
+   * - ``fib_lookup/fib_lookup_slow.lib``, ``fib_lookup_typical.lib``, ``fib_lookup_fast.lib``
+     - Timing models at SS, TT and FF, ``func`` mode
+   * - ``fib_lookup/fib_lookup.v``
+     - Netlist
+   * - ``fib_lookup/fib_lookup.spef``
+     - Extracted parasitics
+   * - ``fib_lookup/fib_lookup.sdc``, ``fib_lookup/fib_lookup_scan.sdc``
+     - Constraints of the functional ports and of the scan ports
+   * - ``trie_segment/``
+     - The same set for the frozen partition, which the block's GDS already contains
+
+The timing models hold the block's clock insertion inside their arcs. In chip timing you
+therefore propagate your clock to the ``clk`` pin only. The slow model gives each output its
+late arrival, and the typical and fast models give the early arrival that hold checks need. The
+models cover the ``func`` mode alone. For the ``shift`` mode, time the netlist with its SPEF and
+the constraints.
+
+The constraint files source ``/opt/signoff/sdc.tcl``, which counts the port budgets from the
+mean clock arrival at the block's registers. They take the mode from ``SIGNOFF_MODE``, a Tcl
+variable or an environment variable, which you must set to ``func`` or ``shift``. Left unset,
+they give the layout flow's mode, in which ``scan_en`` and ``test_mode`` are not held.
+
+Outline and pins
+----------------
+
+The outline is 450.036 x 224.910 um, drawn at R0 with its origin at the south-west corner. It is
+the block outline of the specification, section Outlines at RTL freeze, and the size in the
+abstract of run 29.
+
+All signal pins are on the west edge on M4, at a pitch of 0.384 um. The table
+``doc/pins/fib_lookup_pins.csv`` gives the offset of each pin centre from the south end of the
+edge and is the reference for the pin order. The placed-design check of each block run fails
+when a pin moves from that table. In the abstract each pin is 0.240 um deep and 0.024 um wide.
+The groups follow each other from south to north, and each bus starts with its highest bit at
+the south end. ``req_dst`` and ``req_src`` are interleaved bit by bit.
+
+.. list-table:: West edge pin groups, from doc/pins/fib_lookup_pins.csv
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Count
+     - First offset (um)
+     - Last offset (um)
+   * - Request
+     - ``req_valid``, ``req_tag[15:0]``, ``req_dst[63:0]``, ``req_src[63:0]``
+     - 145
+     - 2.124
+     - 57.420
+   * - Result
+     - ``res_valid``, ``res_tag[15:0]``, ``res_record[33:0]``
+     - 51
+     - 57.804
+     - 77.004
+   * - Register port
+     - ``reg_req``, ``reg_write``, ``reg_addr[21:0]``, ``reg_wdata[63:0]``, ``reg_ack``,
+       ``reg_rdata[63:0]``
+     - 153
+     - 77.388
+     - 135.756
+   * - Clock, reset and test controls
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
+     - 4
+     - 136.140
+     - 137.292
+   * - Scan chains
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 16
+     - 137.676
+     - 143.436
+
+The west edge carries no pin north of 143.436 um, and the other three edges carry none.
+
+Layers
+------
+
+The block routes signals on M2 to M7, and M1 stays inside the cells. The clock tree uses M4 to
+M7. M8 and M9 carry the supply mesh and no signal. Sign-off of run 29 found no signal net above
+M7 and no supply net above M9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use in the block
+     - In the abstract
+   * - M1
+     - Cell pins and rails
+     - Obstructed
+   * - M2, M3
+     - Signals, with the cell rails also on M2
+     - Obstructed
+   * - M4
+     - Signals, clock and the signal pins
+     - Obstructed, except the pins
+   * - M5, M6
+     - Signals, clock, and the memories' supply straps
+     - Obstructed
+   * - M7
+     - Signals, clock, and supply straps 0.544 um wide, 10.8 um apart on each rail
+     - Obstructed
+   * - M8
+     - Supply mesh, horizontal
+     - 31 VDD and 31 VSS pins
+   * - M9
+     - Supply mesh, vertical
+     - 62 VDD and 62 VSS pins
+
+The abstract's obstruction on M1 to M7 runs from (0, 0.181) to (448.956, 223.857) um. About
+1 um along the north and east edges of the outline is not covered. Chip signals can't cross the
+block below M8, and on M8 and M9 the block's straps leave gaps of 1.6 um only.
+
+Each partition uses M1 to M6 inside its outline, and its abstract obstructs those layers. The
+block adds a second obstruction on M1 to M6 over each partition, except a 0.5 um strip along the
+partition's port edge where the block's wires drop to the partition pins. Over the four
+instances the block therefore places only these layers:
+
+* M7 signals. The write bus, the read-back words and the lo key halves run in the south band
+  and cross the lower partitions (``u_src_hi`` and ``u_src_lo``) on M7 to reach the partition
+  pins at the spine, as the specification describes in section Spine and long buses.
+* The M7 supply straps, which feed each partition where they cross the partition's M6 straps.
+* The M8 and M9 mesh.
+
+None of this shows in the block's abstract, which obstructs M1 to M7 over the whole block.
+
+Power hookup
+------------
+
+VDD and VSS are the only supplies. The M8 and M9 straps are 2 um wide, and the straps of one
+rail are 7.2 um apart. VDD and VSS alternate at a 3.6 um step. The M8 straps connect down to the
+M7 straps, which feed the cell rails, the memories and the partitions.
+
+The block's static drop was analysed with its supply taken from bumps over the block, and your
+bump map must match this model for the figures below to hold.
+
+.. list-table:: Bump model of the block's drop analysis (signoff/fib_lookup.toml)
+   :header-rows: 1
+
+   * - Item
+     - VDD
+     - VSS
+   * - Pad size
+     - 16 um
+     - 16 um
+   * - Pitch, both directions
+     - 50 um
+     - 50 um
+   * - Bump centres, from the block origin
+     - (25 + 50 *i*, 25 + 50 *j*) um
+     - (50 + 50 *i*, 50 + 50 *j*) um
+   * - Bumps over the block
+     - 36
+     - 32
+   * - Feed
+     - The two M9 straps under each pad, at eight points 2 um apart
+     - The two M9 straps under each pad, at eight points 2 um apart
+   * - Source points
+     - 576
+     - 512
+
+The bumps are ideal sources in the analysis. The drop in the bumps, the package and any chip
+wiring above M9 is not part of these figures and must come from the chip's budget. If your
+bumps differ in size, pitch or position relative to the block origin, the source points in the
+block's sign-off configuration must be written again from the final database and the drop
+analysed again.
+
+The limit is 3% of the supply on each rail for both levels together, and the partition and the
+block each have a share of it. The analysis is static, at the typical corner (0.7 V, 25 C), with
+the workload power of block run 29 (142.4 mW), in which each partition counts with the 28.28 mW
+of partition run 12. The drop figures are estimates, because the memories' power rests on the
+kit's views.
+
+.. list-table:: Static drop against each level's share
+   :header-rows: 1
+
+   * - Level
+     - Share of the 3%
+     - At 0.7 V (mV)
+     - VDD
+     - VSS
+     - Run
+   * - ``trie_segment``
+     - 0.5%
+     - 3.5
+     - 0.256%
+     - 0.404%
+     - Partition run 8, and ir passes again in the sign-off of partition run 12
+   * - ``fib_lookup``
+     - 2.5%
+     - 17.5
+     - 1.83% (12.8 mV)
+     - 1.91% (13.4 mV)
+     - Block run 29, worst in ``u_dst_lo`` on both rails
+   * - Both levels
+     - 3.0%
+     - 21.0
+     -
+     -
+     -
+
+Clock
+-----
+
+``clk`` is the only clock. It runs at 1.0625 GHz (941 ps) in the ``func`` mode and at 100 MHz
+in the ``shift`` mode. Inside the block a balanced trunk takes it to the clock pins of the four
+partitions, and one register tree serves the block's registers and memories. The insertion of
+that tree is set to the trunk plus the partition's internal insertion, which is 213.9 ps at SS,
+159.8 ps at TT and 129.1 ps at FF in partition run 12.
+
+The figures for balancing come from the clock report (``make clock-report``,
+``build/clock_report/clock_report.txt``), which times the block's final netlist with both
+levels' parasitics in the ``func`` mode. Each arrival is taken midway between early and late, and
+the memories are left out. The last column gives the clock tree path values on the ``clk`` pin
+of the Liberty views in ``build/handoff`` for comparison.
+
+.. list-table:: Clock insertion from the clk pin, block run 29 after its ECO (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Block registers, mean (3,510)
+     - Request port registers, mean (146)
+     - Result port registers, mean (51)
+     - Register port registers, mean (147)
+     - Liberty views, min and max clock tree path (rise)
+   * - SS
+     - 627.1
+     - 634.8
+     - 630.2
+     - 619.9
+     - 377.5 to 706.8
+   * - TT
+     - 476.4
+     - 479.4
+     - 480.0
+     - 473.4
+     - 282.3 to 542.8
+   * - FF
+     - 389.5
+     - 390.1
+     - 391.8
+     - 387.6
+     - 225.8 to 447.5
+
+The port budgets of the block are counted from the block register mean. Your registers on the
+request, result and register ports must therefore be clocked at that time. Balance your clock
+tree so that these registers see the clock later than the block's ``clk`` pin by the block
+register mean of the table, at each of the three corners. In a tree tool you can give this value
+to the ``clk`` pin as its insertion delay. Do not balance against either end of the Liberty
+range, since it spans the whole tree. The insertion changes with the corner, and a chip tree
+that matches it at SS but scales differently leaves a skew at FF.
+
+A register of yours that is clocked later than the block mean takes the difference from the
+setup of the block's input paths and from the hold of its output paths. One that is clocked
+earlier takes it from the setup of the output paths and the hold of the input paths.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, and it is the only reset. The block registers it at the
+pin like any data input. You must therefore drive it from a register clocked by ``clk``, such as
+the last stage of your reset synchronizer, within the budget given under Port timing.
+
+Both ports refuse transfers at every edge at which ``rst_n`` is sampled low and for two edges
+after it. Let *R* be the first edge at which ``rst_n`` is sampled high again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Request port
+     - Register port
+   * - ``rst_n`` sampled low
+     - Refuses requests
+     - Refuses accesses
+   * - *R*
+     - Refuses requests
+     - Refuses accesses
+   * - *R* + 1
+     - Refuses requests
+     - Refuses accesses
+   * - *R* + 2
+     - Takes requests
+     - Takes accesses
+
+``res_valid`` and ``reg_ack`` are low from the first edge after ``rst_n`` is sampled low, and a
+lookup in flight gives no result. Reset keeps the contents of the memories and both root
+addresses. Software must write the roots after power-up, before the first lookup. The host's
+duties around a reset are given in the interface specification, section Reset. The four-state
+reset simulation (``make xcheck``) passed on block run 29.
+
+The register port is a four-phase handshake with one access in flight at a time. The host holds
+``reg_write``, ``reg_addr`` and ``reg_wdata`` with ``reg_req`` until ``reg_ack`` rises, and
+``reg_rdata`` is valid while ``reg_ack`` is high. Address bits 17 to 12 are not read, because
+the address map names none of them. The protocol, the address map and the registers are defined
+in the interface specification, section Register port.
+
+Port timing
+-----------
+
+The committed constraints (``constraints/fib_lookup.sdc`` and
+``constraints/fib_lookup_scan.sdc``) set the delays below. The maximum delay of a port is the
+chip's share of the cycle, counted from the block register mean, and the clock uncertainty of
+28 ps for setup and 8 ps for hold comes on top. The inputs, ``clk`` included, were timed with a
+BUFx2_ASAP7_75t_R driving them, and the outputs with a 5 fF load. Cells and nets are derated by
+5% early and late, and the table memories by 10%.
+
+.. list-table:: External delays assumed at the block ports (ps, max / min)
+   :header-rows: 1
+
+   * - Port group
+     - Ports
+     - Direction
+     - ``func``
+     - ``shift``
+   * - Request
+     - ``req_valid``, ``req_tag``, ``req_dst``, ``req_src``
+     - in
+     - 425 / 0
+     - 5,000 / 0
+   * - Register port, host to block
+     - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - in
+     - 510 / 0
+     - 5,000 / 0
+   * - Result
+     - ``res_valid``, ``res_tag``, ``res_record``
+     - out
+     - 380 / 0
+     - 5,000 / 0
+   * - Register port, block to host
+     - ``reg_ack``, ``reg_rdata``
+     - out
+     - 510 / 0
+     - 5,000 / 0
+   * - Reset
+     - ``rst_n``
+     - in
+     - 471 / 0
+     - 5,000 / 0
+   * - Scan inputs
+     - ``scan_in``
+     - in
+     - 471 / 0
+     - 5,000 / 0
+   * - Test controls
+     - ``scan_en``, ``test_mode``
+     - in
+     - 471 / 0, held at 0
+     - 5,000 / 0, held at 1
+   * - Scan outputs
+     - ``scan_out``
+     - out
+     - 471 / 0
+     - 5,000 / 0
+   * - Clock period
+     - ``clk``
+     - in
+     - 941
+     - 10,000
+
+Scan
+----
+
+The block has two modes. No capture mode is constrained.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``scan_en``
+     - ``test_mode``
+     - Use
+   * - ``func``
+     - 1.0625 GHz (941 ps)
+     - 0
+     - 0
+     - Lookups and register accesses
+   * - ``shift``
+     - 100 MHz (10 ns)
+     - 1
+     - 1
+     - Scan shift
+
+All flip-flops of the block and of its partitions are scan flip-flops in eight chains,
+from ``scan_in[j]`` to ``scan_out[j]``. ``test_mode`` opens all clock gates, and the memories
+are not in the chains. The scan shift check holds ``rst_n`` high while it shifts.
+
+The order of each chain is in the chain file ``build/flow/fib_lookup/scan_chains.txt``, which
+the flow wrote at the placement of run 29 and against which the netlist after the ECO was
+checked. Chain *j* passes through chain *j* mod 2 of one partition, and each partition chain
+holds 489 flops. The partition chain sits between the block flops nearest the partition's
+scan pins, as the interface specification (section Scan chains) describes. Use the chain file
+for pattern generation.
+
+.. list-table:: Scan chains of block run 29 (scan_chains.txt)
+   :header-rows: 1
+
+   * - Chain
+     - Partition chain
+     - Block flops before it
+     - Block flops after it
+     - Length (flops)
+     - ``scan_out`` against ``scan_in``
+   * - 0
+     - ``u_dst_hi`` chain 0
+     - 302
+     - 137
+     - 928
+     - Not inverted
+   * - 1
+     - ``u_dst_hi`` chain 1
+     - 183
+     - 256
+     - 928
+     - Not inverted
+   * - 2
+     - ``u_dst_lo`` chain 0
+     - 182
+     - 256
+     - 927
+     - Inverted
+   * - 3
+     - ``u_dst_lo`` chain 1
+     - 258
+     - 180
+     - 927
+     - Inverted
+   * - 4
+     - ``u_src_hi`` chain 0
+     - 194
+     - 245
+     - 928
+     - Not inverted
+   * - 5
+     - ``u_src_hi`` chain 1
+     - 438
+     - 1
+     - 928
+     - Not inverted
+   * - 6
+     - ``u_src_lo`` chain 0
+     - 291
+     - 148
+     - 928
+     - Not inverted
+   * - 7
+     - ``u_src_lo`` chain 1
+     - 12
+     - 427
+     - 928
+     - Not inverted
+
+The chains hold 7,422 flops, 3,510 of them in the block's logic outside the partitions. The
+polarity follows from the scan flop's inverting output, as the interface specification (section
+Scan chains) explains. The scan shift check (``make scan-check``) passed on the final netlists
+of run 29, before and after its ECO. All chains of both levels shifted as ordered, and the three
+chains that the check breaks on purpose were caught (5 of 5 runs). The simulation has no cell
+delays, so it shows connectivity and order only, and shift timing rests on sign-off in the
+``shift`` mode.
+
+Known limitations and open items
+--------------------------------
+
+The block is not signed off. The full sign-off of block run 29 after its ECO (``signoff run
+signoff/fib_lookup.toml --record``) passed 25 checks. Slack, clocks and lvs were open on their
+pending rows, and electrical failed only on a pending row with nothing left under it, which has
+since been removed. With the rows updated, a run of electrical, slack, clocks and lvs alone gives
+each of them OPEN. The table holds the figures that the next block run will change.
+
+.. list-table:: Open items of block run 29 after its ECO
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Limit
+     - Source
+   * - Setup, ``func``, SS
+     - -32.8 ps on 3 of 8,304 endpoints, the read-back words into the ``reg_rdata`` register
+       (``u_update_unit.read_select[5]`` to ``u_update_unit.reg_rdata[49]``)
+     - 0 ps
+     - Sign-off
+   * - Output setup, ``func``, SS
+     - -24.9 ps on ``scan_out[1]`` from ``u_key_ring.g_row[13].stored[54]``. The same output
+       has +4,505 ps in the ``shift`` mode.
+     - 0 ps
+     - Sign-off
+   * - Hold, FF, ``func`` and ``shift``
+     - -3.9 ps on 8 endpoints, the read-back words of ``u_dst_hi`` into the read station
+       (``u_dst_hi/upd_rdata[43]``). Hold is met at SS and TT.
+     - 0 ps
+     - Sign-off
+   * - Slew
+     - 5 pins over at SS, up to 450.7 ps at ``u_read_station.g_segment[1].stored[57]/D``, and 2
+       pins each at TT and FF
+     - 320 ps
+     - Sign-off
+   * - Port skew
+     - 48.0 ps at SS (``u_request_port.slot_valid``), with 9 of 360 port registers over. TT
+       (37.9 ps) and FF (32.2 ps) are met.
+     - 47.05 ps
+     - Sign-off and the clock report
+   * - Flat timing, both levels' netlists and parasitics
+     - Setup is met in every port group. Hold at FF misses in the read-back words of
+       ``u_dst_hi`` (-2.0 ps). The block's own paths read -32.8 ps of setup at SS and -6.8 ps of
+       hold at FF.
+     - 0 ps
+     - ``make flat-timing``, and the specification, section Partition timing budget
+   * - n-well taps (lvs ``wells``)
+     - Sign-off reads 884 n-wells as reaching no tap (852 on run 26), the first of them inside
+       ``u_dst_lo`` at x 266.136 um, y 149 to 168 um. The figure is not explained, and the item
+       is pending as a tool row. The project's wells check (``tests/wells``) stands in and finds
+       each n-well of the block's cells on a block tap.
+     - No untapped n-well
+     - Sign-off and ``make wells``
+   * - LVS
+     - The kit has no LVS deck. Sign-off traces the metal and vias of the GDS to the cells'
+       pins, extracts no device and checks the partitions at their pins only.
+     -
+     - Sign-off
+   * - DRC
+     - The deck passed on the 212 of 1,058 windows that it samples.
+     - No marker
+     - Sign-off
+   * - Memory timing
+     - The table memories have typical views only. Paths through a memory are therefore
+       estimates at all corners, with a 10% derate in place of a corner spread.
+     -
+     - Constraints
+
+These weaknesses of the current layout and flow are also open:
+
+* The west column, 11.9 um between the die edge and the partitions and the next-hop memory,
+  carries every port net, the port registers and the register port. Global route is crowded
+  there and in the south band. Because of it, the read-back words to the register port detour
+  through the spine, about 600 um for a 330 um distance in run 29, and these are the paths that
+  miss setup. Run 29 left the column unchanged, and its ECO made no second round of setup and
+  hold repair.
+* The ECO's detailed route examines the whole die again (58 minutes on run 29). On run 26, before
+  new cells kept the block's one-site padding, it stopped twice with ``DRT-1231`` and then stayed
+  at 474 spacing markers. Run 29's ECO had neither, but that the padding was the cause is
+  suspected, not shown.
+* The partition's routed utilization (56.3%, partition run 12) is outside the window of 53% +/- 2
+  that the placed-design check applies to the placed database.
+* The locked limits allow 44,000 cells for the partition and 24,000 for the block, twice the
+  requirements' estimates of 22,000 and 12,000. The size check passes either way.
+* ``make signoff`` from an empty ``build/`` has not been run end to end on the current flow.
