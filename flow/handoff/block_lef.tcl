@@ -47,6 +47,14 @@ foreach name {VDD VSS} {
   puts "abstract: $name takes $added M8 straps as pins, $removed special shapes on M8 and M9 left out"
 }
 
+# Mark the clock pin
+# The database keeps clk as a signal pin, which the abstract would repeat as USE SIGNAL.
+set clock_pin [$block findBTerm clk]
+if { $clock_pin eq "NULL" } {
+  error "abstract: no clk pin"
+}
+$clock_pin setSigType CLOCK
+
 # Write the abstract
 set lef $::env(ABSTRACT_LEF)
 write_abstract_lef -bloat_occupied_layers $lef.body

@@ -15,6 +15,7 @@ parser.add_argument("--top", default="fib_lookup")
 parser.add_argument("--pin-edge", choices=("west", "east", "south", "north"), default="west")
 parser.add_argument("--top-obstruction", default="M7", help="highest routing layer that must be blocked")
 parser.add_argument("--supply-layers", nargs="+", default=["M8", "M9"])
+parser.add_argument("--clock-pins", nargs="+", default=["clk"])
 args = parser.parse_args()
 
 errors = []
@@ -101,6 +102,12 @@ if missing:
 above = [f"M{number}" for number in sorted(routing) if number > top]
 if above:
     error(f"obstructions above {args.top_obstruction} on {' '.join(above)}")
+
+# Require the clock pin to be marked as one
+clock_uses = {name: data["use"] for name, data in pins.items() if name in args.clock_pins}
+for name in args.clock_pins:
+    if clock_uses.get(name) != "CLOCK":
+        error(f"pin {name} is USE {clock_uses.get(name, 'missing')}, expected CLOCK")
 
 # Check the supply pin layers
 for use in ("POWER", "GROUND"):

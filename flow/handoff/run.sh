@@ -51,7 +51,9 @@ session() {
 
 step "inputs from $HANDOFF_PARTITION and $HANDOFF_BLOCK"
 for file in "$HANDOFF_PARTITION/final.gds" "$HANDOFF_PARTITION"/views/trie_segment{.lef,_slow.lib,_typical.lib,_fast.lib,.v,.spef} \
-    "$HANDOFF_BLOCK"/final{.odb,.v,.spef,.gds}; do
+    "$HANDOFF_PARTITION"/views/trie_segment_{slow,typical,fast}.lib.insertion \
+    "$HANDOFF_PARTITION"/views/trie_segment_scan_chains.txt \
+    "$HANDOFF_BLOCK"/final{.odb,.v,.spef,.gds} "$HANDOFF_BLOCK"/scan_chains.txt; do
     [ -s "$file" ] || fail "$file missing or empty"
 done
 rm -rf "$PARTITION_OUT" "$BLOCK_OUT" "$LOGS" "$HANDOFF_DIR/MANIFEST.csv"
@@ -61,7 +63,8 @@ mkdir -p "$PARTITION_OUT" "$BLOCK_OUT" "$LOGS"
 step "partition views (frozen, run $TRIE_SEGMENT_RUN)"
 python3 flow/handoff/check_frozen.py "$PARTITION_RECORD" "$HANDOFF_PARTITION"
 cp "$HANDOFF_PARTITION/final.gds" "$PARTITION_OUT/trie_segment.gds"
-for view in .lef _slow.lib _typical.lib _fast.lib .v .spef; do
+for view in .lef _slow.lib _typical.lib _fast.lib .v .spef _slow.lib.insertion _typical.lib.insertion \
+    _fast.lib.insertion _scan_chains.txt; do
     cp "$HANDOFF_PARTITION/views/trie_segment$view" "$PARTITION_OUT/trie_segment$view"
 done
 git show HEAD:constraints/trie_segment.sdc > "$PARTITION_OUT/trie_segment.sdc"
@@ -72,6 +75,7 @@ step "block layout, netlist, parasitics and constraints (run $FIB_LOOKUP_RUN)"
 cp "$HANDOFF_BLOCK/final.gds" "$BLOCK_OUT/fib_lookup.gds"
 cp "$HANDOFF_BLOCK/final.v" "$BLOCK_OUT/fib_lookup.v"
 cp "$HANDOFF_BLOCK/final.spef" "$BLOCK_OUT/fib_lookup.spef"
+cp "$HANDOFF_BLOCK/scan_chains.txt" "$BLOCK_OUT/fib_lookup_scan_chains.txt"
 git show HEAD:constraints/fib_lookup.sdc > "$BLOCK_OUT/fib_lookup.sdc"
 git show HEAD:constraints/fib_lookup_scan.sdc > "$BLOCK_OUT/fib_lookup_scan.sdc"
 
