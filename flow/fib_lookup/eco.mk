@@ -25,7 +25,7 @@ $(FL)-eco: $(FL)-route-detail
 # extracted, and it also moves clock pins (eco_clock.tcl): late launches onto the net above
 # their leaf, and the leaves of late port registers one size up.
 FL_ECO2_DIR := $(FL_BUILD_BACKEND)/eco2
-FL_ECO2_ENV := ECO_CLOCK=1 CLOCK_ADVANCE_MARGIN_PS=10 CLOCK_ADVANCE_SETUP_PS=150 \
+FL_ECO2_ENV := ECO_CLOCK=1 HOLD_KEEPS_SETUP=1 CLOCK_ADVANCE_MARGIN_PS=10 CLOCK_ADVANCE_SETUP_PS=150 \
 	PORT_SKEW_LIMIT_PS=47.05 PORT_SKEW_GUARD_PS=3
 
 .PHONY: $(FL)-eco2

@@ -110,8 +110,15 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 puts "eco: setup repair took [elapsed $start]"
 
 # Hold in the flow's mode, shift paths included
+# The second round keeps setup. Allowed to break it, its hold repair put a buffer at the
+# output of a read station register that the round had advanced, ahead of every load, and
+# took the read-back into reg_rdata from +15.9 ps to -7.7 ps.
 set start [clock seconds]
-if { [catch { repair_unrouted repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations } message] } {
+set hold_options {}
+if { ![info exists ::env(HOLD_KEEPS_SETUP)] || !$::env(HOLD_KEEPS_SETUP) } {
+  lappend hold_options -allow_setup_violations
+}
+if { [catch { repair_unrouted repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) {*}$hold_options } message] } {
   puts "eco: hold repair stopped: $message"
 }
 
