@@ -65,8 +65,9 @@ The remaining survivors change nothing that a port can show, so no test is writt
 * Resets of ``out_node_valid`` and ``fetch_match_own`` in a level and of ``out_node_valid``
   in the result stage. These bits travel only in slots whose valid bit is clear after reset,
   and every use is qualified by valid.
-* A level's clock gate enable stuck at 1. The registers behind it are qualified by valid, so
-  only power changes.
+* A clock gate enable stuck at 1: a level's gate, and the result stage's gate through
+  ``in_token`` stuck at 1 in ``in_valid | in_token``. The registers behind them are qualified
+  by valid, so only power changes.
 * ``row_access`` stuck at 1 in the table stage. Other accesses then also read a block pointer
   memory and reload the staging register, which no output uses and no access can see between
   the two slots of a quarter write.

@@ -81,22 +81,38 @@ Frozen views
 From run 12 on, the block, the flat timing and the hand-off use these files in all four
 places, and the partition is rebuilt only for a reason from a report (SHA-256):
 
+The partition built again from an empty build folder (``make signoff`` on a clean clone of
+commit 8d21d3a, 4 threads) gave the same LEF, Liberty at the three corners and netlist, byte
+for byte. Its GDS and SPEF differed only in the dates that each write stamps: 546 bytes of the
+library's and the cells' dates (``BGNLIB``, ``BGNSTR``) in the GDS and the ``*DATE`` line of
+the SPEF. The third column gives each file's digest with those dates left out, and
+``flow/handoff/check_frozen.py`` accepts a file that matches either column. A stream with one
+bit of geometry changed and a SPEF with one value changed were seen to fail it.
+
 .. list-table::
    :header-rows: 1
 
    * - File
      - SHA-256
+     - Content SHA-256, dates left out
    * - ``final.gds``
      - ``0432e1783d12824c924f3cd6080553f8d800b0172879fc4c096ba6a55fc72623``
+     - ``647e2072e921e2482d5bbe26f6ddfcbd80ad7f6d50a452d410a2c35f354b70ea``
    * - ``views/trie_segment.lef``
+     - ``b5e4d8c91d96e1c82e19ec7f3de200fc73a8578cf57b76e4584f02ca8ca83c70``
      - ``b5e4d8c91d96e1c82e19ec7f3de200fc73a8578cf57b76e4584f02ca8ca83c70``
    * - ``views/trie_segment_slow.lib``
      - ``bc602097ccf5e213ef80c7a4b58c861e063acc7a24586d94a8cbf53f04c622ce``
+     - ``bc602097ccf5e213ef80c7a4b58c861e063acc7a24586d94a8cbf53f04c622ce``
    * - ``views/trie_segment_typical.lib``
+     - ``58804e7ae2d17f2445d8369f102687c105f8011965dfb43defb670845b7034a9``
      - ``58804e7ae2d17f2445d8369f102687c105f8011965dfb43defb670845b7034a9``
    * - ``views/trie_segment_fast.lib``
      - ``5b7d0ed84e4a25dd31e9dfb1373d710865f4ba6a0f835647e0cda40bd29e90c2``
+     - ``5b7d0ed84e4a25dd31e9dfb1373d710865f4ba6a0f835647e0cda40bd29e90c2``
    * - ``views/trie_segment.v``
+     - ``ade17e51ce78a377f18f71d97388298ec7f95925c51244410933f834c39cb42d``
      - ``ade17e51ce78a377f18f71d97388298ec7f95925c51244410933f834c39cb42d``
    * - ``views/trie_segment.spef``
      - ``b86477989539836ffb21ddfcc7b760b4187d8f69e25dc920cefa49b70eeab446``
+     - ``256dff5b755a3881faf64364b358d5c99ddf3bcc1ef1896365efe3a9ae9179ac``

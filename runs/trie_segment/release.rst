@@ -1,0 +1,28 @@
+Partition release run (run 12)
+==============================
+
+The release run judges the frozen views of partition run 12 with the release bars, under
+which an open item fails. It ran on commit 8d21d3a, whose partition flow, constraints and
+sign-off configuration are those of run 12, from the main build folder::
+
+   signoff run signoff/trie_segment.toml --release -j 3 --out build/signoff-runs/trie_segment-release
+
+The partition has no pending row, so nothing could be open. The verdict::
+
+   PASS  slack        36 of 36 items passed, 200 s
+   PASS  drc          3 of 3 items passed, 686 s
+   PASS  mutants      2 of 2 items passed, 795 s
+   SIGNOFF PASS trie_segment: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The run took 13 minutes at 3 cores. It was not recorded (``--record`` was left out), because
+its figures are those that the run 12 sign-off wrote to runs/signoff.csv.
+
+Notes the run printed, unchanged from the run 12 sign-off:
+
+* The deck ran on 36 of the die's 153 windows, as it samples, and 28,029 markers in 12 rules
+  that stock blocks break too were not judged.
+* Four mutants survived (the resets of ``out_node_valid``, a clock gate's test enable
+  inverted, ``test_mode`` stuck at 0, and ``in_token`` stuck at 1 in the result gate's
+  enable). The mutant check passes with them, and the reason that no port shows each of them
+  is in runs/function/bench_and_mutants.rst, section Survivors.
+* The memory arcs rest on the kit's typical-only views.
