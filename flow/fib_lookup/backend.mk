@@ -60,11 +60,13 @@ $(FL)-route-detail: $(FL)-route-global
 	  stdbuf -oL -eL openroad -no_splash -no_init -exit -threads $(FL_ROUTE_THREADS) $(FL)/route_detail.tcl
 
 # Fill, final database, DEF, netlists and extracted parasitics
-# The final stage reads the second timing ECO round's database. FL_ECO=1 reads the first
-# round's, and FL_ECO=0 the detailed route's, for a run that has to stop earlier.
-FL_ECO ?= 2
-FL_FINAL_INPUT := $(FL_BUILD_BACKEND)/$(if $(filter 2,$(FL_ECO)),7_eco2.odb,$(if $(filter 1,$(FL_ECO)),7_eco.odb,7_route.odb))
-FL_FINAL_AFTER := $(if $(filter 2,$(FL_ECO)),$(FL)-eco2,$(if $(filter 1,$(FL_ECO)),$(FL)-eco,$(FL)-route-detail))
+# The final stage reads the last timing ECO round's database (FL_ECO, 1 to 3), or with
+# FL_ECO=0 the detailed route's, for a run that has to stop earlier.
+FL_ECO ?= 3
+FL_FINAL_ODB := $(if $(filter 0,$(FL_ECO)),,$(word $(FL_ECO),7_eco.odb 7_eco2.odb 7_eco3.odb))
+FL_FINAL_STAGE := $(if $(filter 0,$(FL_ECO)),,$(word $(FL_ECO),eco eco2 eco3))
+FL_FINAL_INPUT := $(FL_BUILD_BACKEND)/$(if $(FL_FINAL_ODB),$(FL_FINAL_ODB),7_route.odb)
+FL_FINAL_AFTER := $(FL)-$(if $(FL_FINAL_STAGE),$(FL_FINAL_STAGE),route-detail)
 FL_FINAL_FILES := $(addprefix $(FL_BUILD_BACKEND)/,final.odb final.def final.v final_logic.v final.spef)
 $(FL)-final: $(FL_FINAL_AFTER)
 	@$(STAGE) --name $@ --stamp $(FL_BUILD_BACKEND)/final.stamp --log $(FL_BACKEND_LOGS)/8_final.log \

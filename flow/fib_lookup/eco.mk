@@ -41,3 +41,30 @@ $(FL)-eco2: $(FL)-eco
 	  sh -c '$(FL_OPENROAD) $(FL)/eco_extract.tcl && \
 	    env THREADS=$(FL_ROUTE_THREADS) stdbuf -oL -eL openroad -no_splash -no_init -exit \
 	      -threads $(FL_ROUTE_THREADS) $(FL)/eco.tcl'
+
+# Third round on the second round's routed result
+# Run 30, the second round's result, came out of sign-off at -11.5 ps of setup (the
+# read-back select's leaf net had grown long), -9.3 ps of hold at FF, 62.5 ps of clock slew
+# at TT on the moved registers, and 2 pins over the slew limit on read-back words that
+# detour round a partition. The third round moves clock pins again on the extracted result,
+# upsizes the drivers of slow clock edges, and widens the detoured words (eco_slew.tcl).
+FL_ECO3_DIR := $(FL_BUILD_BACKEND)/eco3
+FL_ECO3_ENV := $(FL_ECO2_ENV) CLOCK_SLEW_GUARD_PS=58 ECO_WIDE=1
+
+# Setup repair aims 20 ps above zero, since the moved clock pins and the changed nets are
+# timed on estimates there, and the second round's result came out 26 ps below them.
+FL_ECO3_SETUP_MARGIN := 20
+
+.PHONY: $(FL)-eco3
+$(FL)-eco3: $(FL)-eco2
+	@mkdir -p $(FL_BACKEND_REPORTS) $(FL_ECO3_DIR)
+	@$(STAGE) --name $@ --stamp $(FL_BUILD_BACKEND)/7_eco3.stamp --log $(FL_BACKEND_LOGS)/7_eco3.log \
+	  --inputs $(FL_BACKEND_SCRIPTS) $(FL)/route_layers.tcl $(FL)/eco_extract.tcl $(FL)/eco.tcl \
+	    $(FL)/eco_clock.tcl $(FL)/eco_slew.tcl $(FL_BUILD_BACKEND)/7_eco2.odb \
+	  --outputs $(FL_BUILD_BACKEND)/7_eco3.odb -- \
+	  $(FL_BACKEND_ENV) $(FL_ECO3_ENV) SETUP_MARGIN_PS=$(FL_ECO3_SETUP_MARGIN) \
+	    INPUT=$(FL_BUILD_BACKEND)/7_eco2.odb SPEF_DIR=$(FL_ECO3_DIR) OUTPUT=$(FL_BUILD_BACKEND)/7_eco3.odb \
+	    REPORT_DIR=$(FL_BACKEND_REPORTS)/eco3 \
+	  sh -c '$(FL_OPENROAD) $(FL)/eco_extract.tcl && \
+	    env THREADS=$(FL_ROUTE_THREADS) stdbuf -oL -eL openroad -no_splash -no_init -exit \
+	      -threads $(FL_ROUTE_THREADS) $(FL)/eco.tcl'

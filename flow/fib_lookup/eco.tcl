@@ -80,9 +80,12 @@ if { ![grt::have_routes] } {
 }
 global_route -start_incremental
 
-# Move clock pins in the second round only
+# Move clock pins and widen long slew violators in later rounds only
 if { [info exists ::env(ECO_CLOCK)] && $::env(ECO_CLOCK) } {
   source $flow_dir/eco_clock.tcl
+  if { [info exists ::env(ECO_WIDE)] && $::env(ECO_WIDE) } {
+    source $flow_dir/eco_slew.tcl
+  }
   puts "eco: after the clock moves, on the extracted parasitics of the other nets"
   report_corner_slacks
   report_functional_setup

@@ -65,6 +65,7 @@ proc eco_port_registers {} {
 set port_register_names [eco_port_registers]
 set block [ord::get_db_block]
 set advanced [dict create]
+set upper_nets [dict create]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 for { set pass 1 } { $pass <= 2 } { incr pass } {
   set moves 0
@@ -102,6 +103,7 @@ for { set pass 1 } { $pass <= 2 } { incr pass } {
     $clock_pin disconnect
     $clock_pin connect $upper
     dict set advanced $name [$leaf getName]
+    dict set upper_nets [$upper getName] $upper
     incr moves
     puts [format "eco clock: %s moved from leaf %s onto %s (path slack %.1f ps, own setup %.1f ps)" \
       $name [$leaf getName] [$upper getName] $path_slack $own_slack]
@@ -173,7 +175,47 @@ for { set level 1 } { $level <= 2 } { incr level } {
     upsize_clock_buffer $driver
   }
 }
+# Upsize the drivers of slow clock edges
+# Sign-off holds the clock slew to 60 ps at TT. The second round of run 29 hung three
+# read-back selects on a leaf net that spans 80 um, and their clock pins reached 66 ps at
+# SS and 62.5 ps at TT. From the third round on, a register clock pin over the guard at the
+# slow corner gets the driver of its net one size up.
+set slow_clock_drivers [dict create]
+set clock_slew_pins {}
+if { [info exists ::env(CLOCK_SLEW_GUARD_PS)] } {
+  set clock_slew_guard $::env(CLOCK_SLEW_GUARD_PS)
+  set clock_slew_pins [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"]
+}
+# The moved pins are not in the extracted parasitics yet, so the nets that took them get a
+# larger driver without a measurement. The memories keep their clock buffers, whose delay
+# sets their lead on the registers around them.
+if { [llength $clock_slew_pins] } {
+  dict for {name net} $upper_nets {
+    set driver [[$net getFirstOutput] getInst]
+    if { ![dict exists $slow_clock_drivers [$driver getName]] } {
+      dict set slow_clock_drivers [$driver getName] $name
+      puts "eco clock: $name took moved clock pins"
+      upsize_clock_buffer $driver
+    }
+  }
+}
+foreach pin $clock_slew_pins {
+  if { [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] } {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if { $slew eq "" || $slew <= $clock_slew_guard } {
+    continue
+  }
+  set driver [clock_driver [sta::sta_to_db_pin $pin]]
+  if { $driver ne "NULL" && ![dict exists $slow_clock_drivers [$driver getName]] } {
+    dict set slow_clock_drivers [$driver getName] [get_full_name $pin]
+    puts [format "eco clock: %s has %.1f ps of clock slew" [get_full_name $pin] $slew]
+    upsize_clock_buffer $driver
+  }
+}
+
 refresh_timing
 set late [port_arrivals $port_register_names]
-puts [format "eco clock: %d registers advanced, %d clock buffers upsized, %d port registers still within the guard" \
-  [dict size $advanced] [dict size $resized_leaves] [dict size $late]]
+puts [format "eco clock: %d registers advanced, %d clock buffers upsized for skew and %d for slew, %d port registers still within the guard" \
+  [dict size $advanced] [dict size $resized_leaves] [dict size $slow_clock_drivers] [dict size $late]]
