@@ -47,9 +47,10 @@ $(FL)-eco2: $(FL)-eco
 # read-back select's leaf net had grown long), -9.3 ps of hold at FF, 62.5 ps of clock slew
 # at TT on the moved registers, and 2 pins over the slew limit on read-back words that
 # detour round a partition. The third round moves clock pins again on the extracted result,
-# upsizes the drivers of slow clock edges, and widens the detoured words (eco_slew.tcl).
+# upsizes the drivers of slow clock edges, and puts a repeater where the detoured words turn (eco_slew.tcl).
 FL_ECO3_DIR := $(FL_BUILD_BACKEND)/eco3
-FL_ECO3_ENV := $(FL_ECO2_ENV) CLOCK_SLEW_GUARD_PS=58 ECO_WIDE=1
+FL_ECO3_ENV := $(FL_ECO2_ENV) CLOCK_SLEW_GUARD_PS=58 ECO_WIDE=1 SLEW_DETOUR_UM=40 \
+	SLEW_REPEATER=BUFx12f_ASAP7_75t_R
 
 # Setup repair aims 20 ps above zero, since the moved clock pins and the changed nets are
 # timed on estimates there, and the second round's result came out 26 ps below them.
