@@ -10,8 +10,9 @@ that is balanced against its insertion delay, and connect its ports to the heade
 action stage and the host's register bus. The function of each port is defined in the interface
 specification, section Block ports.
 
-Figures in this document come from block run 29 after its ECO stage and partition run 12, both
-built with the flow of commit b2bc6ed, unless another run is named. The block is not signed off
+Figures in this document come from block run 31 (run 29's layout, flow of commit b2bc6ed, after
+three rounds of the post-route ECO with the flow of commit 6a22415) and partition run 12, unless
+another run is named. The block is not signed off
 yet. Its open items and the figures that the next block run will change are gathered in the
 section Known limitations and open items.
 
@@ -30,18 +31,22 @@ should check the files you receive against it.
    * - ``fib_lookup/fib_lookup.gds``
      - Layout of the block, with the four partitions merged
    * - ``fib_lookup/fib_lookup.lef``
-     - Abstract with the signal pins on M4, M1 to M7 obstructed, and VDD and VSS as M8 and M9
-       pins
+     - Abstract with the signal pins on M4 (``clk`` marked as the clock pin), M1 to M7
+       obstructed, and VDD and VSS as M8 and M9 pins
    * - ``fib_lookup/fib_lookup_slow.lib``, ``fib_lookup_typical.lib``, ``fib_lookup_fast.lib``
      - Timing models at SS, TT and FF, ``func`` mode
    * - ``fib_lookup/fib_lookup.v``
      - Netlist
+   * - ``fib_lookup/fib_lookup_scan_chains.txt``
+     - Order of the eight scan chains
    * - ``fib_lookup/fib_lookup.spef``
      - Extracted parasitics
    * - ``fib_lookup/fib_lookup.sdc``, ``fib_lookup/fib_lookup_scan.sdc``
      - Constraints of the functional ports and of the scan ports
    * - ``trie_segment/``
-     - The same set for the frozen partition, which the block's GDS already contains
+     - The same set for the frozen partition, which the block's GDS already contains, with the
+       partition's own clock insertion at each corner (``trie_segment_*.lib.insertion``) and its
+       two chains
 
 The timing models hold the block's clock insertion inside their arcs. In chip timing you
 therefore propagate your clock to the ``clk`` pin only. The slow model gives each output its
@@ -59,7 +64,7 @@ Outline and pins
 
 The outline is 450.036 x 224.910 um, drawn at R0 with its origin at the south-west corner. It is
 the block outline of the specification, section Outlines at RTL freeze, and the size in the
-abstract of run 29.
+abstract of run 31.
 
 All signal pins are on the west edge on M4, at a pitch of 0.384 um. The table
 ``doc/pins/fib_lookup_pins.csv`` gives the offset of each pin centre from the south end of the
@@ -109,7 +114,7 @@ Layers
 ------
 
 The block routes signals on M2 to M7, and M1 stays inside the cells. The clock tree uses M4 to
-M7. M8 and M9 carry the supply mesh and no signal. Sign-off of run 29 found no signal net above
+M7. M8 and M9 carry the supply mesh and no signal. Sign-off of run 31 found no signal net above
 M7 and no supply net above M9.
 
 .. list-table::
@@ -200,7 +205,7 @@ analysed again.
 
 The limit is 3% of the supply on each rail for both levels together, and the partition and the
 block each have a share of it. The analysis is static, at the typical corner (0.7 V, 25 C), with
-the workload power of block run 29 (142.4 mW), in which each partition counts with the 28.28 mW
+the workload power of block run 31 (142.4 mW), in which each partition counts with the 28.28 mW
 of partition run 12. The drop figures are estimates, because the memories' power rests on the
 kit's views.
 
@@ -224,7 +229,7 @@ kit's views.
      - 17.5
      - 1.83% (12.8 mV)
      - 1.91% (13.4 mV)
-     - Block run 29, worst in ``u_dst_lo`` on both rails
+     - Block run 31, worst in ``u_dst_lo`` on both rails
    * - Both levels
      - 3.0%
      - 21.0
@@ -244,10 +249,9 @@ that tree is set to the trunk plus the partition's internal insertion, which is 
 The figures for balancing come from the clock report (``make clock-report``,
 ``build/clock_report/clock_report.txt``), which times the block's final netlist with both
 levels' parasitics in the ``func`` mode. Each arrival is taken midway between early and late, and
-the memories are left out. The last column gives the clock tree path values on the ``clk`` pin
-of the Liberty views in ``build/handoff`` for comparison.
+the memories are left out.
 
-.. list-table:: Clock insertion from the clk pin, block run 29 after its ECO (ps)
+.. list-table:: Clock insertion from the clk pin, block run 31 (ps)
    :header-rows: 1
 
    * - Corner
@@ -255,32 +259,29 @@ of the Liberty views in ``build/handoff`` for comparison.
      - Request port registers, mean (146)
      - Result port registers, mean (51)
      - Register port registers, mean (147)
-     - Liberty views, min and max clock tree path (rise)
    * - SS
-     - 627.1
-     - 634.8
-     - 630.2
-     - 619.9
-     - 377.5 to 706.8
+     - 626.5
+     - 631.9
+     - 628.9
+     - 618.9
    * - TT
-     - 476.4
-     - 479.4
-     - 480.0
-     - 473.4
-     - 282.3 to 542.8
+     - 475.9
+     - 477.2
+     - 479.1
+     - 472.7
    * - FF
-     - 389.5
-     - 390.1
-     - 391.8
-     - 387.6
-     - 225.8 to 447.5
+     - 389.0
+     - 388.4
+     - 391.0
+     - 387.0
 
 The port budgets of the block are counted from the block register mean. Your registers on the
 request, result and register ports must therefore be clocked at that time. Balance your clock
 tree so that these registers see the clock later than the block's ``clk`` pin by the block
 register mean of the table, at each of the three corners. In a tree tool you can give this value
-to the ``clk`` pin as its insertion delay. Do not balance against either end of the Liberty
-range, since it spans the whole tree. The insertion changes with the corner, and a chip tree
+to the ``clk`` pin as its insertion delay. The clock arcs of the Liberty views span the whole
+tree, from the earliest to the latest register, so do not balance against either end of them.
+The insertion changes with the corner, and a chip tree
 that matches it at SS but scales differently leaves a skew at FF.
 
 A register of yours that is clocked later than the block mean takes the difference from the
@@ -320,7 +321,7 @@ after it. Let *R* be the first edge at which ``rst_n`` is sampled high again.
 lookup in flight gives no result. Reset keeps the contents of the memories and both root
 addresses. Software must write the roots after power-up, before the first lookup. The host's
 duties around a reset are given in the interface specification, section Reset. The four-state
-reset simulation (``make xcheck``) passed on block run 29.
+reset simulation (``make xcheck``) passed on block run 31.
 
 The register port is a four-phase handshake with one access in flight at a time. The host holds
 ``reg_write``, ``reg_addr`` and ``reg_wdata`` with ``reg_req`` until ``reg_ack`` rises, and
@@ -421,13 +422,13 @@ from ``scan_in[j]`` to ``scan_out[j]``. ``test_mode`` opens all clock gates, and
 are not in the chains. The scan shift check holds ``rst_n`` high while it shifts.
 
 The order of each chain is in the chain file ``build/flow/fib_lookup/scan_chains.txt``, which
-the flow wrote at the placement of run 29 and against which the netlist after the ECO was
-checked. Chain *j* passes through chain *j* mod 2 of one partition, and each partition chain
+the flow wrote at the placement of run 29, the layout that run 31 keeps, and against which the
+netlist of run 31 was checked. Chain *j* passes through chain *j* mod 2 of one partition, and each partition chain
 holds 489 flops. The partition chain sits between the block flops nearest the partition's
 scan pins, as the interface specification (section Scan chains) describes. Use the chain file
 for pattern generation.
 
-.. list-table:: Scan chains of block run 29 (scan_chains.txt)
+.. list-table:: Scan chains of block runs 29 to 31 (scan_chains.txt)
    :header-rows: 1
 
    * - Chain
@@ -488,7 +489,7 @@ for pattern generation.
 The chains hold 7,422 flops, 3,510 of them in the block's logic outside the partitions. The
 polarity follows from the scan flop's inverting output, as the interface specification (section
 Scan chains) explains. The scan shift check (``make scan-check``) passed on the final netlists
-of run 29, before and after its ECO. All chains of both levels shifted as ordered, and the three
+of run 31. All chains of both levels shifted as ordered, and the three
 chains that the check breaks on purpose were caught (5 of 5 runs). The simulation has no cell
 delays, so it shows connectivity and order only, and shift timing rests on sign-off in the
 ``shift`` mode.
@@ -496,13 +497,12 @@ delays, so it shows connectivity and order only, and shift timing rests on sign-
 Known limitations and open items
 --------------------------------
 
-The block is not signed off. The full sign-off of block run 29 after its ECO (``signoff run
-signoff/fib_lookup.toml --record``) passed 25 checks. Slack, clocks and lvs were open on their
-pending rows, and electrical failed only on a pending row with nothing left under it, which has
-since been removed. With the rows updated, a run of electrical, slack, clocks and lvs alone gives
-each of them OPEN. The table holds the figures that the next block run will change.
+The block is not signed off. The full sign-off of block run 31 (``signoff run
+signoff/fib_lookup.toml --record``) gave SIGNOFF OPEN with 26 checks passed and slack,
+clocks and lvs open on their pending rows, and the release run (``--release``) gave
+SIGNOFF FAIL on the same three items. The table holds the figures that the next block run will change.
 
-.. list-table:: Open items of block run 29 after its ECO
+.. list-table:: Open items of block run 31
    :header-rows: 1
 
    * - Item
@@ -510,41 +510,26 @@ each of them OPEN. The table holds the figures that the next block run will chan
      - Limit
      - Source
    * - Setup, ``func``, SS
-     - -32.8 ps on 3 of 8,304 endpoints, the read-back words into the ``reg_rdata`` register
-       (``u_update_unit.read_select[5]`` to ``u_update_unit.reg_rdata[49]``)
+     - -2.6 ps on 1 of 8,304 endpoints, a read-back word into the ``reg_rdata`` register
+       (``u_read_station.g_segment[0].stored[42]`` to ``u_update_unit.reg_rdata[42]``)
      - 0 ps
      - Sign-off
-   * - Output setup, ``func``, SS
-     - -24.9 ps on ``scan_out[1]`` from ``u_key_ring.g_row[13].stored[54]``. The same output
-       has +4,505 ps in the ``shift`` mode.
-     - 0 ps
+   * - Clock slew, TT
+     - 65.3 ps on 3 of 3,510 register clock pins, the read-back selects
+       (``u_update_unit.read_select[0]``, ``[3]`` and ``[5]``) that the ECO moved up the tree
+     - 60 ps
      - Sign-off
-   * - Hold, FF, ``func`` and ``shift``
-     - -3.9 ps on 8 endpoints, the read-back words of ``u_dst_hi`` into the read station
-       (``u_dst_hi/upd_rdata[43]``). Hold is met at SS and TT.
-     - 0 ps
-     - Sign-off
-   * - Slew
-     - 5 pins over at SS, up to 450.7 ps at ``u_read_station.g_segment[1].stored[57]/D``, and 2
-       pins each at TT and FF
-     - 320 ps
-     - Sign-off
-   * - Port skew
-     - 48.0 ps at SS (``u_request_port.slot_valid``), with 9 of 360 port registers over. TT
-       (37.9 ps) and FF (32.2 ps) are met.
-     - 47.05 ps
-     - Sign-off and the clock report
    * - Flat timing, both levels' netlists and parasitics
-     - Setup is met in every port group. Hold at FF misses in the read-back words of
-       ``u_dst_hi`` (-2.0 ps). The block's own paths read -32.8 ps of setup at SS and -6.8 ps of
-       hold at FF.
+     - Every port group meets setup at SS and hold at FF, the tightest being the hi instances'
+       write bus (+43.2 ps) and the read-back words of ``u_dst_hi`` (+2.2 ps). The block's own
+       paths read -2.6 ps of setup at SS and -1.0 ps of hold at FF.
      - 0 ps
      - ``make flat-timing``, and the specification, section Partition timing budget
    * - n-well taps (lvs ``wells``)
-     - Sign-off reads 884 n-wells as reaching no tap (852 on run 26), the first of them inside
-       ``u_dst_lo`` at x 266.136 um, y 149 to 168 um. The figure is not explained, and the item
-       is pending as a tool row. The project's wells check (``tests/wells``) stands in and finds
-       each n-well of the block's cells on a block tap.
+     - Sign-off reads 884 n-wells as reaching no tap, the first of them in the middle of
+       full-width n-well rows of ``u_dst_lo``. Every n-well of the stream touches a tap of its
+       own level, and the count is not explained. The item is pending as a tool row, and the
+       project's wells check (``tests/wells``) stands in.
      - No untapped n-well
      - Sign-off and ``make wells``
    * - LVS
@@ -562,20 +547,19 @@ each of them OPEN. The table holds the figures that the next block run will chan
      -
      - Constraints
 
-These weaknesses of the current layout and flow are also open:
+Hold, slew, port skew and the output setup of ``scan_out[1]`` are met in run 31 after three ECO
+rounds. These weaknesses of the current layout and flow are also open:
 
 * The west column, 11.9 um between the die edge and the partitions and the next-hop memory,
   carries every port net, the port registers and the register port. Global route is crowded
   there and in the south band. Because of it, the read-back words to the register port detour
-  through the spine, about 600 um for a 330 um distance in run 29, and these are the paths that
-  miss setup. Run 29 left the column unchanged, and its ECO made no second round of setup and
-  hold repair.
-* The ECO's detailed route examines the whole die again (58 minutes on run 29). On run 26, before
-  new cells kept the block's one-site padding, it stopped twice with ``DRT-1231`` and then stayed
-  at 474 spacing markers. Run 29's ECO had neither, but that the padding was the cause is
-  suspected, not shown.
+  through the spine, about 600 um for a 330 um distance, and these are the paths that miss
+  setup. The ECO rounds recover most of it by clocking the launching registers earlier, which
+  is what left the three selects with slow clock edges.
+* Each ECO round's detailed route examines the whole die again (41 to 58 minutes a round).
+* A block run from an empty build folder does not repeat run 31 exactly: its clock tree stage
+  swapped two trunk delay buffers and global route then went its own way.
 * The partition's routed utilization (56.3%, partition run 12) is outside the window of 53% +/- 2
   that the placed-design check applies to the placed database.
 * The locked limits allow 44,000 cells for the partition and 24,000 for the block, twice the
   requirements' estimates of 22,000 and 12,000. The size check passes either way.
-* ``make signoff`` from an empty ``build/`` has not been run end to end on the current flow.

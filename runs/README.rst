@@ -139,6 +139,32 @@ estimates. Area is standard-cell area without taps, fill and memories, where the
      - 0
      - 0 (router); deck: see fib_lookup/routed.rst
      - 16,286 cells
+   * - trie_segment 12
+     - Routed on the one rebudget, SIGNOFF PASS, views frozen, release run SIGNOFF PASS
+     - +18.3 (sign-off)
+     - 0
+     - +26.8 (sign-off)
+     - 0
+     - 0 (router); deck passed
+     - 10,751 cells
+   * - fib_lookup 29
+     - Routed on the frozen partition, first ECO round, full sign-off (open: timing, port
+       skew, slew, n-well taps)
+     - -32.8 functional (sign-off)
+     -
+     - -3.9 (sign-off), -2.0 (flat, port groups)
+     - 0
+     - 0 (router); deck passed
+     -
+   * - fib_lookup 31
+     - Run 29's layout after the second and third ECO rounds, full sign-off (open: setup, clock
+       slew of three pins, n-well taps)
+     - -2.6 functional (sign-off)
+     - -2.6 functional
+     - +0.4 (sign-off), -1.0 (flat, block's own paths)
+     - 0
+     - 0 (router); deck passed
+     - 16,143 cells
 
 Block run 10 (stations moved into boxes in the band after global placement) placed at
 -72.6 ps and its global route was stopped unfinished after 29 minutes; the change was

@@ -462,3 +462,25 @@ which sign-off times in the shift mode.
      - 0
      -
      - `Block run 29 <run29.rst>`_
+   * - 30
+     - Second ECO round on run 29: late launches moved up their branch, late request leaves
+       sized up, hold repair keeping setup (41 buffers, 101 nets rerouted, 0 violations)
+     - Routed
+     -
+     - -11.5
+     -
+     - -9.3
+     - 0
+     -
+     - `ECO rounds <eco_rounds.rst>`_
+   * - 31
+     - Third ECO round on run 30: moves again, drivers of moved pins sized up, repeaters on two
+       detoured read-back words (21 buffers, 68 nets rerouted, 0 violations), full sign-off
+     - Routed
+     -
+     - -2.6
+     -
+     - +0.4
+     - 0
+     - 16,143
+     - `ECO rounds <eco_rounds.rst>`_

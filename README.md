@@ -9,11 +9,33 @@ software updates every table through a four-phase register port while lookups fl
 The trie segment `trie_segment` is a hardened partition placed four times in the block
 (`u_dst_hi`, `u_dst_lo`, `u_src_hi`, `u_src_lo`). The design holds 41 SRAMs.
 
-![Routed block (run 29, after its ECO): four trie segments around the spine, signals over the lower segments on M7, the band along the south edge and the table memories in the east column](runs/fib_lookup/fib_lookup_routed.png)
+![Routed block (run 31, run 29's layout after three ECO rounds): four trie segments around the spine, signals over the lower segments on M7, the band along the south edge and the table memories in the east column](runs/fib_lookup/fib_lookup_routed.png)
+
+## Release 1.0
+
+Release 1.0 is the design and flow of commit 6a22415. Its figures come from partition run 12
+and block run 31, both built by `make` in the main build folder; the records name each run's
+commit.
+
+* `trie_segment` is signed off. `signoff run signoff/trie_segment.toml --release` gave SIGNOFF
+  PASS on run 12's frozen views (29 checks, runs/trie_segment/release.rst).
+* `fib_lookup` is not signed off. `signoff run signoff/fib_lookup.toml --release` on run 31
+  gave SIGNOFF FAIL (27 checks passed, runs/fib_lookup/release.rst). Three items are open: functional setup
+  misses by 2.6 ps on one endpoint, the clock slew of three moved registers is 65.3 ps at TT
+  against 60 ps, and the lvs `wells` item, whose count the project cannot explain, stands on a
+  'tool:' row with the project's own wells check in its place.
+* Flat timing with the one frozen partition in all four places meets every port group at SS
+  and FF. The block's own paths miss by 2.6 ps of setup and 1.0 ps of hold there.
+* `make signoff` from an empty build folder has not run to its end. A clean build reproduced the
+  partition and the block up to detailed placement exactly, and then diverged at the clock tree
+  (runs/clean_build.rst).
 
 ## Targets and results
 
-Figures come from block run 29 and partition run 12, both built by `make` with the flow of commit b2bc6ed (block run 29 signed off after its ECO stage, with `--record`), and from the runs that older rows name (runs/README.rst gathers them).
+Figures come from block run 31 and partition run 12, built by `make` (block run 31 is run 29's
+layout, flow of commit b2bc6ed, taken through three ECO rounds by the flow of commit 6a22415,
+and signed off with `--record`), and from the runs that older rows name (runs/README.rst
+gathers them).
 Timing before routing uses estimated parasitics. Every memory arc rests on the memories'
 typical-only views, so memory paths are estimates at every stage.
 
@@ -23,18 +45,18 @@ typical-only views, so memory paths are estimates at every stage.
 | Throughput | 15 lookups in 16 cycles | 15.000 | runs/function/bench_and_mutants.rst |
 | Partition setup at SS, 1.0625 GHz, 5% OCV, 28 ps | slack at least 0 | +18.3 ps (routed, signed off, on the rebudget) | trie_segment run 12 |
 | Partition hold at FF, 8 ps | slack at least 0 | +26.8 ps (routed, signed off) | trie_segment run 12 |
-| Block setup at SS, routed, functional | slack at least 0 | -32.8 ps on 3 of 8,304 endpoints (read-back words into `reg_rdata`); output `scan_out[1]` -24.9 ps | fib_lookup run 29, sign-off |
-| Block hold, routed | slack at least 0 | met at SS and TT; -3.9 ps at FF (8 endpoints, read-back words into the read station) | fib_lookup run 29, sign-off |
-| Block detailed route | no violation | 0 (79.2 min at 12 threads), and 0 after the ECO (291 buffers, 105 cells resized, 777 nets rerouted in 58 min) | fib_lookup run 29 |
-| Block DRC deck | no marker | passed (212 of 1,058 windows, as the deck samples) | fib_lookup run 29, sign-off |
-| Block clock tree | port skew at most 47 ps, clock slew at most 60 ps at TT | port skew 48.0 ps at SS (9 of 360 over), met at TT and FF; clock slew met | fib_lookup run 29, sign-off; `make clock-report` |
-| Block slew | at most 320 ps | 5 pins over at SS, up to 450.7 ps (read station inputs); capacitance met | fib_lookup run 29, sign-off |
-| Block sign-off | SIGNOFF PASS | not signed off: 25 checks pass; slack, clocks and lvs open on their rows; electrical failed only on a pending row with nothing left under it, since removed; with the rows updated, `--only electrical,slack,clocks,lvs` gives each OPEN | fib_lookup run 29; runs/fib_lookup/run29.rst |
+| Block setup at SS, routed, functional | slack at least 0 | -2.6 ps on 1 of 8,304 endpoints (a read-back word into `reg_rdata`); output setup met (`scan_out[1]` -24.9 ps after the first ECO round) | fib_lookup run 31, sign-off; runs/fib_lookup/eco_rounds.rst |
+| Block hold, routed | slack at least 0 | met at SS, TT and FF (+0.4 ps at FF) | fib_lookup run 31, sign-off |
+| Block detailed route | no violation | 0 (79.2 min at 12 threads), and 0 after each of three ECO rounds (777, 101 and 68 nets rerouted in 58, 50 and 41 min) | fib_lookup runs 29 to 31 |
+| Block DRC deck | no marker | passed (212 of 1,058 windows, as the deck samples) | fib_lookup run 31, sign-off |
+| Block clock tree | port skew at most 47 ps, clock slew at most 60 ps at TT | port skew met at SS, TT and FF; clock slew 65.3 ps at TT on 3 of 3,510 register pins (the read-back selects that the ECO moved up the tree) | fib_lookup run 31, sign-off; `make clock-report` |
+| Block slew | at most 320 ps | met; capacitance met | fib_lookup run 31, sign-off |
+| Block sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 26 checks pass, and slack, clocks and lvs are open on their pending rows; the release run (`--release`) fails on them | fib_lookup run 31; runs/fib_lookup/eco_rounds.rst |
 | Static IR drop, partition share | at most 0.5% | 0.256% VDD, 0.404% VSS | trie_segment run 8, sign-off ir passes on run 11 |
-| Static IR drop, block share | at most 2.5% | 1.83% VDD, 1.91% VSS (worst at `u_dst_lo`, run 21); ir passes on run 29 | fib_lookup runs 21 and 29, sign-off |
-| Block power, TT, workload | (recorded) | 142.4 mW | fib_lookup run 29, sign-off |
-| SLVT share | at most 32% of cells | partition 0.0% (routed), block 0.3% (routed) | runs/targets/targets.rst; fib_lookup run 21 |
-| Partition utilization | 53% | 53.8% placed with scan, 56.1% routed | runs/targets/targets.rst |
+| Static IR drop, block share | at most 2.5% | 1.83% VDD, 1.91% VSS (worst at `u_dst_lo`) | fib_lookup run 31, sign-off |
+| Block power, TT, workload | (recorded) | 142.4 mW | fib_lookup run 31, sign-off |
+| SLVT share | at most 32% of cells | partition 0.0% (routed), block 1.0% of its own cells and 0.3% with the four partitions (routed) | runs/targets/targets.rst; `make targets` on fib_lookup run 31 and trie_segment run 12 |
+| Partition utilization | 53% | 53.9% placed with scan, 56.3% routed (reported only) | trie_segment run 12, `make targets` |
 | Partition outline | about 2:1 | 168.048 x 83.160 um (2.02:1) | trie_segment run 4 |
 | Block outline | about 2:1 | 450.036 x 224.910 um (2.001:1) | runs/targets/targets.rst |
 | Gaps between partitions | at most 12 um | spine 10.8 um, column gap 2.16 um | runs/targets/targets.rst |
@@ -42,8 +64,8 @@ typical-only views, so memory paths are estimates at every stage.
 | Block's own cells (estimate 12,000) | estimate | 9,189 at synthesis, 12,058 placed, 16,384 routed | fib_lookup runs 18 and 21 |
 | Coverage | 90% of lines and branches | block 99.5% and 98.7%, partition 100% | runs/function/bench_and_mutants.rst |
 | Mutants | 26 of 30, 14 of 20 in control | block 28 and 18, partition 27 and 19 | runs/function/bench_and_mutants.rst |
-| Flat timing, four partitions, routed | every port group met | on the rebudget: setup met in every group (at least +42.5 ps, the hi instances' write bus); hold at FF met but in `u_dst_hi` read-back (-2.0 ps); block's own paths setup -32.8 ps, hold -6.8 ps at FF. On the old budget (run 26): hold -13.2 ps, setup -40.1 ps | fib_lookup runs 29 and 26 (`make flat-timing`); tables in the specification, section Partition timing budget |
-| Scan shift through every chain | every chain shifts | both levels' routed netlists pass (5 of 5 runs: both levels shift, and three broken chains are caught) | fib_lookup run 29, before and after its ECO (`make scan-check`); runs/scan/final_shift.rst |
+| Flat timing, four partitions, routed | every port group met | on the rebudget: every port group meets setup at SS (at least +43.2 ps, the hi instances' write bus) and hold at FF (at least +2.2 ps, `u_dst_hi` read-back); the block's own paths -2.6 ps of setup and -1.0 ps of hold. On the old budget (run 26): hold -13.2 ps, setup -40.1 ps | fib_lookup runs 31 and 26 (`make flat-timing`); tables in the specification, section Partition timing budget |
+| Scan shift through every chain | every chain shifts | both levels' routed netlists pass (5 of 5 runs: both levels shift, and three broken chains are caught) | fib_lookup run 31 (`make scan-check`); runs/scan/final_shift.rst |
 
 ## Closed and open
 
@@ -89,6 +111,18 @@ and `make handoff` pass; flat timing meets every port group but the read-back ho
 `u_dst_hi` (-2.0 ps) and fails on the block's own paths (setup -32.8 ps, hold -6.8 ps), and the
 clock report fails on the 9 late request registers.
 
+Block runs 30 and 31 take run 29's routed database through a second and a third round of the
+ECO stage (runs/fib_lookup/eco_rounds.rst). Each round extracts the last result, moves the clock
+pins of late launching registers one level up their branch, sizes up the leaves of late port
+registers, repairs hold without giving up setup, and reroutes only what changed; the third also
+puts a repeater where two read-back words detour round a partition. Run 31's full sign-off
+(`--record`, runs/signoff.csv) gave SIGNOFF OPEN: 26 checks passed, and slack, clocks and lvs
+are open on their pending rows. Setup misses by 2.6 ps on one endpoint, and the
+three moved read-back selects have 65.3 ps of clock slew at TT against 60 ps. Hold, slew, port
+skew and output setup are met. Of the own checks on run 31, the clock report, the scan shift, the
+four-state reset, the wells check, the targets and `make handoff` pass; flat timing meets every
+port group and fails on the block's own paths (setup -2.6 ps, hold -1.0 ps at FF).
+
 The RTL is frozen at commit 6703b9a. The specification (section Outlines at RTL freeze) gives
 each level's outline. Any later RTL change needs a reason from a report, a review finding or a
 failing test, and is listed here. None has been made.
@@ -120,24 +154,36 @@ Closed:
   n-well taps of each level's own cells (tests/wells).
 * `make signoff` builds both levels to GDS, runs the full sign-off at both levels and then the
   own checks.
+* The block's port skew, hold, slew and output setup (run 31), after three ECO rounds on the
+  extracted parasitics.
+* The hand-off views (`make handoff`), with the block abstract's clock pin marked as a clock
+  and the frozen partition checked against its record, and the integration notes
+  (doc/integration.rst).
+* The partition's release run (`--release`, SIGNOFF PASS).
 
-Open (block run 29, each with its pending row where sign-off judges it):
+Open (block run 31, each with its pending row where sign-off judges it):
 
-* Timing: functional setup -32.8 ps at SS on 3 endpoints (the read-back words into
-  `reg_rdata`), the output `scan_out[1]` -24.9 ps, and hold -3.9 ps at FF on 8 endpoints (the
-  read-back words into the read station). Flat timing misses hold by 2.0 ps in the read-back
-  words of `u_dst_hi`. The read-back words to the register port detour through the spine,
-  because the west column and the south band are crowded at global route (-326 ps there).
-* Slew: 5 pins over 320 ps at SS, up to 450.7 ps, on read station inputs.
-* The ECO's detailed route re-examines the whole die (58 minutes on run 29). On run 26, before
-  new cells kept the block's one-site padding, it stopped twice with `DRT-1231` and then stayed
-  at 474 spacing markers; run 29's ECO, with the padding, had neither. That the padding is the
-  cause is suspected, not shown.
-* Port skew: 48.0 ps at SS with 9 of 360 port registers over (the end of the request branch),
-  met at TT and FF.
-* Sign-off's lvs `wells` item reads 884 partition n-wells as untapped at the block on run 29
-  (852 on run 26; a 'tool:' pending row, tried again with signoff 1.6d). tests/wells stands in:
-  every n-well of the block's own cells touches a block tap.
+* Timing: functional setup -2.6 ps at SS on one endpoint (a read station word into
+  `reg_rdata`). The read-back words to the register port detour through the spine, because the
+  west column and the south band are crowded at global route (-326 ps there in run 29), and the
+  ECO rounds recover that by clocking their launching registers earlier.
+* Clock slew: 65.3 ps at TT on the three read-back selects that the ECO moved two levels up the
+  bus gate's branch, onto a net that spans 80 um from its driver. A leaf buffer of their own
+  beside them is the next step and is not tried.
+* Sign-off's lvs `wells` item reads 884 partition n-wells as untapped at the block on runs 29 to
+  31 (852 on run 26; a 'tool:' pending row, tried again with signoff 1.6d). Every n-well of the
+  stream touches a tap of its own level, no partition n-well touches a block n-well, and neither
+  the partition's taps left out (1,880), nor one instance orientation, nor a merge gives 884.
+  tests/wells stands in: every n-well of the block's own cells touches a block tap.
+* Flat timing: every port group meets setup and hold, and the block's own paths miss (setup
+  -2.6 ps, hold -1.0 ps at FF, where sign-off of the block alone reads +0.4 ps).
+* `make signoff` from an empty build folder has not run to its end, and the clock tree stage does
+  not repeat exactly: a clean build swapped the masters of two trunk delay buffers and then went
+  its own way at global route (runs/clean_build.rst). The cause is not found.
+* The ECO's detailed route re-examines the whole die (41 to 58 minutes a round). On run 26,
+  before new cells kept the block's one-site padding, it stopped twice with `DRT-1231` and then
+  stayed at 474 spacing markers; the rounds since, with the padding, had neither. That the
+  padding is the cause is suspected, not shown.
 * The floorplan's west column (11.9 um between the die edge and the partitions and the
   next-hop memory) carries every port net, the port registers and the register port, and is
   where global route is crowded. It is the cause behind the read-back detour.
@@ -145,7 +191,10 @@ Open (block run 29, each with its pending row where sign-off judges it):
   placed-design check, which applies to the placed database.
 * The locked limits give `cells = 44000` for the partition and `24000` for the block, twice the
   requirements' estimates of 22,000 and 12,000. The size check passes either way.
-* `make signoff` from an empty build/ has not been run end to end on the current flow.
+* The probe with the kit's own M4 and V4 rules on the partition stream (M4.S.3/S.4/S.5 and
+  V4.M5.AUX.2 markers) is not analysed.
+* Four mutants survive at the partition and four at the block; none changes what a port shows
+  in the specified modes (runs/function/bench_and_mutants.rst, section Survivors).
 
 ## Using the repository
 
@@ -161,19 +210,22 @@ Open (block run 29, each with its pending row where sign-off judges it):
 | `make layout` | Both levels to GDS, the partition's views first |
 | `make signoff` | Every level to GDS, the full sign-off at both levels and the project's own checks |
 | `make targets`, `make xcheck`, `make scan-check`, `make flat-timing`, `make wells`, `make clock-report` | The project's own checks on the final databases, netlists and streams |
-| `make handoff` | The views for chip integration, built from the final databases into build/handoff (about 95 s) |
+| `make handoff` | The views for chip integration, built from the final databases into build/handoff (about 105 s) |
 
 `make handoff` writes, under build/handoff, `trie_segment/` (GDS, LEF, Liberty at slow,
-typical and fast, netlist, SPEF and both SDC files, copied from the frozen partition after
-their checksums are compared with the partition's run record) and `fib_lookup/` (GDS with the
-four partitions merged, a LEF abstract with the signal pins on the west edge, M1 to M7
+typical and fast, the partition's clock insertion at each corner, netlist, SPEF, its two scan
+chains and both SDC files, copied from the frozen partition after their checksums are compared
+with the partition's run record) and `fib_lookup/` (GDS with the four partitions merged, a LEF
+abstract with the signal pins on the west edge, `clk` marked as the clock pin, M1 to M7
 obstructed and the supplies as M8 and M9 pins, Liberty at the three corners, each written in a
-session of its own without a driving cell, netlist, SPEF and both SDC files), then
-`MANIFEST.csv` with each file's size, SHA-256, level, run and commit. On run 29 it took 94 s.
+session of its own without a driving cell, netlist, SPEF, the eight scan chains and both SDC
+files), then `MANIFEST.csv` with each file's size, SHA-256, level, run and commit. On run 31 it
+took 104 s. doc/integration.rst is the guide to these views for chip integration.
 The SDC files source `/opt/signoff/sdc.tcl` for their port budgets.
 
 The documents are in doc/: the specification (`doc/specification.rst`), the interface
-specification (`doc/interface.rst`) and the design review table (`doc/design_review.rst`).
+specification (`doc/interface.rst`), the design review table (`doc/design_review.rst`), the
+integration notes (`doc/integration.rst`) and the pin tables (`doc/pins`).
 Run records are in runs/.
 
 ### Tools
@@ -196,4 +248,4 @@ only Python's standard library.
 * the block's flow through detailed placement and its floorplan checks;
 * `signoff run --early` on the placed database of each level.
 
-A clean clone with an empty HOME passed in about 5 minutes here on 15 cores (commit cc8b824).
+A clean clone with an empty HOME passed in 325 s here on 15 cores (commit 6a22415).
