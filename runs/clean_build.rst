@@ -27,15 +27,35 @@ Stages that ran
    * - Block clock tree
      - 11.4
      - Log identical but for paths. The database differs in 9 bytes: the trunk delay buffers
-       ``clk_delay_3`` and ``clk_delay_4`` carry each other's master and placement flags.
+       ``clk_delay_3`` and ``clk_delay_4`` and the hold buffer ``hold8519`` have other
+       orientations (section Cause).
    * - Block global route
      - 40.5
      - Differs: -203.9 ps of setup at SS after repair (run 29: -326.3 ps), hold -38.9 ps at FF
        (run 29: -24.9 ps), 16,127 cells (15,790)
 
 The partition and the block up to detailed placement repeat exactly at 4 threads. The clock
-tree stage does not: two of its trunk buffers came out swapped, and global route then went
-its own way. The cause is not found. Its log prints the same figures in both runs, so the
-swap happens after the last figure the stage prints, in the legalization or the dont_touch
-pass at its end. Until it is found, a block run from an empty folder gives figures of its own,
-and the README's figures come from the main build folder's runs.
+tree stage did not: three of its buffers came out in other orientations, and global route then
+went its own way.
+
+Cause
+-----
+
+Two runs of the clock tree stage on the same input at 4 threads, with a database written after
+each step, were identical up to the last ``detailed_placement`` and differed first after
+``optimize_mirroring``, in orientation only (9 instances between those two runs, among them
+``clk_delay_1``, ``clk_delay_3``, ``clk_delay_4``, ``clk_delay_6``, ``clk_port_delay_46`` and
+``clk_port_delay_47``; 6,503 to 6,506 mirrored cells a run). The stage stacks its trunk delay
+buffers in one column a row apart, so each link between two of them is a two-pin net of the
+same length (517 database units), and mirroring either buffer of a pair shortens it. The
+command visits nets of equal length in an order that follows memory addresses, so whichever
+buffer comes first is mirrored. The hold buffer chains have the same kind of tie.
+
+The stage now leaves ``optimize_mirroring`` out. Three runs of it gave the same database byte
+for byte (sha256 e33b0dfe...), for 0.8% more half-perimeter wirelength than the main build's
+stage (325,395.9 against 322,737.4 um) and -61.5 ps of setup at SS before global route
+(-60.3 ps). The main build's runs 29 to 31 were made with the command in place, so the fixed
+stage does not reproduce them, and the block after the clock tree has to be built again to
+give figures of its own. The block's placement stage and the partition's still run
+``optimize_mirroring``. They repeated in the clean build, but the same kind of tie can occur
+there.

@@ -901,7 +901,8 @@ if { [catch { repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_set
   puts "hold repair stopped: $message"
 }
 detailed_placement -max_displacement {1000 200}
-optimize_mirroring
+# optimize_mirroring is left out, because it takes nets of equal length in memory order
+# and so mirrored the stacked delay buffers differently from one run to the next.
 check_placement -verbose
 estimate_parasitics -placement
 write_db $::env(OUTPUT)

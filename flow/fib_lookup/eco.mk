@@ -69,3 +69,30 @@ $(FL)-eco3: $(FL)-eco2
 	  sh -c '$(FL_OPENROAD) $(FL)/eco_extract.tcl && \
 	    env THREADS=$(FL_ROUTE_THREADS) stdbuf -oL -eL openroad -no_splash -no_init -exit \
 	      -threads $(FL_ROUTE_THREADS) $(FL)/eco.tcl'
+
+# Fourth round on the third round's result
+# Run 31, the third round's result, came out of sign-off at -2.6 ps of setup on a read-back
+# word whose segment 0 register drives 60 um of wire, and at 65.3 ps of clock slew at TT on
+# the three read-back selects that hang 80 um from their driver. The fourth round moves no
+# clock pins. It gives those selects a leaf buffer of their own and the slow launches a
+# buffer beside their register (eco_leaf.tcl), then repairs as before. It runs at 10 threads
+# so that 5 cores stay free for other work.
+FL_ECO4_DIR := $(FL_BUILD_BACKEND)/eco4
+FL_ECO4_THREADS := 10
+FL_ECO4_ENV := ECO_LEAF=1 HOLD_KEEPS_SETUP=1 CLOCK_SLEW_GUARD_PS=58 CLOCK_LEAF_SPAN_UM=40 \
+	CLOCK_LEAF_CELL=BUFx4_ASAP7_75t_L LAUNCH_SLEW_PS=100 LAUNCH_SPAN_UM=30 \
+	LAUNCH_BUFFER=BUFx6f_ASAP7_75t_L
+
+.PHONY: $(FL)-eco4
+$(FL)-eco4: $(FL)-eco3
+	@mkdir -p $(FL_BACKEND_REPORTS) $(FL_ECO4_DIR)
+	@$(STAGE) --name $@ --stamp $(FL_BUILD_BACKEND)/7_eco4.stamp --log $(FL_BACKEND_LOGS)/7_eco4.log \
+	  --inputs $(FL_BACKEND_SCRIPTS) $(FL)/route_layers.tcl $(FL)/eco_extract.tcl $(FL)/eco.tcl \
+	    $(FL)/eco_leaf.tcl $(FL_BUILD_BACKEND)/7_eco3.odb \
+	  --outputs $(FL_BUILD_BACKEND)/7_eco4.odb -- \
+	  $(FL_BACKEND_ENV) $(FL_ECO4_ENV) SETUP_MARGIN_PS=$(FL_ECO3_SETUP_MARGIN) \
+	    INPUT=$(FL_BUILD_BACKEND)/7_eco3.odb SPEF_DIR=$(FL_ECO4_DIR) OUTPUT=$(FL_BUILD_BACKEND)/7_eco4.odb \
+	    REPORT_DIR=$(FL_BACKEND_REPORTS)/eco4 \
+	  sh -c '$(FL_OPENROAD) $(FL)/eco_extract.tcl && \
+	    env THREADS=$(FL_ECO4_THREADS) stdbuf -oL -eL openroad -no_splash -no_init -exit \
+	      -threads $(FL_ECO4_THREADS) $(FL)/eco.tcl'

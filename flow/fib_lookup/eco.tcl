@@ -91,6 +91,14 @@ if { [info exists ::env(ECO_CLOCK)] && $::env(ECO_CLOCK) } {
   report_functional_setup
 }
 
+# Give far clock pins their own leaf and slow launches a buffer from the fourth round on
+if { [info exists ::env(ECO_LEAF)] && $::env(ECO_LEAF) } {
+  source $flow_dir/eco_leaf.tcl
+  puts "eco: after the new leaves and launch buffers, on the extracted parasitics of the other nets"
+  report_corner_slacks
+  report_functional_setup
+}
+
 # Slew and capacitance on the extracted parasitics
 # The global route's repair works on estimates: block run 26 left 49 pins over the slew
 # limit after detailed routing, up to 510.9 ps on the read-back select into reg_rdata.

@@ -15,6 +15,10 @@ parser.add_argument("--well", default="1/0", help="n-well layer/datatype")
 parser.add_argument("--point", action="append", default=[], metavar="X,Y",
                     help="a point in um to place among the n-wells (repeatable)")
 parser.add_argument("--shown", type=int, default=5, help="n-wells with no top-cell tap to list")
+parser.add_argument("--transistors", action="store_true",
+                    help="split each location's n-wells by whether they hold a transistor")
+parser.add_argument("--active", default="11/0", help="active layer/datatype")
+parser.add_argument("--gate", default="7/0", help="gate layer/datatype")
 args = parser.parse_args()
 
 
@@ -131,6 +135,59 @@ for polygon in list(untapped.each())[:args.shown]:
     print(f"wells_by_instance:   centre {box.center().x:.3f},{box.center().y:.3f} um, "
           f"{box.left:.3f},{box.bottom:.3f} to {box.right:.3f},{box.top:.3f} um")
 
+# Split n-wells by whether they hold a transistor
+# A transistor is gate over active outside the tap cells. Fillers and taps draw n-well
+# but no transistor, so their n-wells need no tap of their own.
+if args.transistors:
+    def find(spec):
+        layer, datatype = (int(part) for part in spec.split("/"))
+        index = layout.find_layer(layer, datatype)
+        if index is None:
+            cannot_run(f"{args.gds} has no layer {spec}")
+        return index
+
+    def transistors_in(cell, leave_out):
+        shapes = {}
+        for spec in (args.active, args.gate):
+            iterator = cell.begin_shapes_rec(find(spec))
+            iterator.unselect_cells(args.taps)
+            if leave_out:
+                iterator.unselect_cells(leave_out)
+            shapes[spec] = kdb.Region(iterator)
+        return shapes[args.active] & shapes[args.gate]
+
+    print("wells_by_instance: finding transistors (gate over active, tap cells left out)")
+    inner_transistors = transistors_in(partition, None)
+    transistors = transistors_in(top, args.partition)
+    for trans in transforms:
+        transistors.insert(inner_transistors.transformed(trans))
+    if transistors.is_empty():
+        cannot_run(f"no gate {args.gate} over active {args.active} in {args.top}")
+
+    print(f"{'location':12} {'n-wells':>8} {'no transistor':>14} {'transistors':>12} "
+          f"{'with top tap':>13} {'inner taps only':>16} {'no tap':>8}")
+    sums = [0] * 6
+    for label, group in rows:
+        holding = group.interacting(transistors)
+        figures = (
+            group.count(),
+            group.not_interacting(transistors).count(),
+            holding.count(),
+            holding.interacting(top_taps).count(),
+            holding.interacting(all_taps).not_interacting(top_taps).count(),
+            holding.not_interacting(all_taps).count(),
+        )
+        sums = [total + figure for total, figure in zip(sums, figures)]
+        print(f"{label:12} " + " ".join(f"{figure:{width}d}" for figure, width in zip(figures, (8, 14, 12, 13, 16, 8))))
+    print(f"{'total':12} " + " ".join(f"{figure:{width}d}" for figure, width in zip(sums, (8, 14, 12, 13, 16, 8))))
+    if sums[0] != wells.count() or sums[1] + sums[2] != sums[0]:
+        cannot_run(f"the transistor table holds {sums[0]} of {wells.count()} n-wells")
+    print(f"wells_by_instance: {sums[2]} n-wells hold a transistor, {sums[1]} hold none; "
+          f"{sums[2] - sums[3]} of those with a transistor touch no tap of {args.top}")
+    if sums[5]:
+        print(f"wells_by_instance: FAIL {sums[5]} n-wells hold a transistor and touch no tap at all")
+        sys.exit(1)
+
 # Place the given points
 for point in args.point:
     x, y = (float(part) for part in point.split(","))
@@ -146,7 +203,9 @@ for point in args.point:
         print(f"wells_by_instance: point {x:.3f},{y:.3f} um on the n-well "
               f"{box.left:.3f},{box.bottom:.3f} to {box.right:.3f},{box.top:.3f} um in {location}, "
               f"any tap {'yes' if single.interacting(all_taps).count() else 'no'}, "
-              f"top tap {'yes' if single.interacting(top_taps).count() else 'no'}")
+              f"top tap {'yes' if single.interacting(top_taps).count() else 'no'}"
+              + (f", transistor {'yes' if single.interacting(transistors).count() else 'no'}"
+                 if args.transistors else ""))
 
 # Fail on n-wells that no tap of any level touches
 if totals[4]:
