@@ -10,9 +10,9 @@ that is balanced against its insertion delay, and connect its ports to the heade
 action stage and the host's register bus. The function of each port is defined in the interface
 specification, section Block ports.
 
-Figures in this document come from block run 31 (run 29's layout, flow of commit b2bc6ed, after
-three rounds of the post-route ECO with the flow of commit 6a22415) and partition run 12, unless
-another run is named. The block is not signed off
+Figures in this document come from block run 32 (run 29's layout, flow of commit b2bc6ed, after
+four rounds of the post-route ECO, the fourth with the flow of commit b06f9e9) and partition
+run 12, unless another run is named. The block is not signed off
 yet. Its open items and the figures that the next block run will change are gathered in the
 section Known limitations and open items.
 
@@ -64,7 +64,7 @@ Outline and pins
 
 The outline is 450.036 x 224.910 um, drawn at R0 with its origin at the south-west corner. It is
 the block outline of the specification, section Outlines at RTL freeze, and the size in the
-abstract of run 31.
+abstract of run 32.
 
 All signal pins are on the west edge on M4, at a pitch of 0.384 um. The table
 ``doc/pins/fib_lookup_pins.csv`` gives the offset of each pin centre from the south end of the
@@ -114,7 +114,7 @@ Layers
 ------
 
 The block routes signals on M2 to M7, and M1 stays inside the cells. The clock tree uses M4 to
-M7. M8 and M9 carry the supply mesh and no signal. Sign-off of run 31 found no signal net above
+M7. M8 and M9 carry the supply mesh and no signal. Sign-off of run 32 found no signal net above
 M7 and no supply net above M9.
 
 .. list-table::
@@ -205,7 +205,7 @@ analysed again.
 
 The limit is 3% of the supply on each rail for both levels together, and the partition and the
 block each have a share of it. The analysis is static, at the typical corner (0.7 V, 25 C), with
-the workload power of block run 31 (142.4 mW), in which each partition counts with the 28.28 mW
+the workload power of block run 32 (142.4 mW), in which each partition counts with the 28.28 mW
 of partition run 12. The drop figures are estimates, because the memories' power rests on the
 kit's views.
 
@@ -229,7 +229,7 @@ kit's views.
      - 17.5
      - 1.83% (12.8 mV)
      - 1.91% (13.4 mV)
-     - Block run 31, worst in ``u_dst_lo`` on both rails
+     - Block run 32, worst in ``u_dst_lo`` on both rails
    * - Both levels
      - 3.0%
      - 21.0
@@ -251,7 +251,7 @@ The figures for balancing come from the clock report (``make clock-report``,
 levels' parasitics in the ``func`` mode. Each arrival is taken midway between early and late, and
 the memories are left out.
 
-.. list-table:: Clock insertion from the clk pin, block run 31 (ps)
+.. list-table:: Clock insertion from the clk pin, block run 32 (ps)
    :header-rows: 1
 
    * - Corner
@@ -260,18 +260,18 @@ the memories are left out.
      - Result port registers, mean (51)
      - Register port registers, mean (147)
    * - SS
-     - 626.5
-     - 631.9
-     - 628.9
-     - 618.9
+     - 626.4
+     - 631.8
+     - 628.8
+     - 618.8
    * - TT
      - 475.9
      - 477.2
      - 479.1
-     - 472.7
+     - 472.6
    * - FF
-     - 389.0
-     - 388.4
+     - 388.9
+     - 388.3
      - 391.0
      - 387.0
 
@@ -321,7 +321,7 @@ after it. Let *R* be the first edge at which ``rst_n`` is sampled high again.
 lookup in flight gives no result. Reset keeps the contents of the memories and both root
 addresses. Software must write the roots after power-up, before the first lookup. The host's
 duties around a reset are given in the interface specification, section Reset. The four-state
-reset simulation (``make xcheck``) passed on block run 31.
+reset simulation (``make xcheck``) passed on block run 32.
 
 The register port is a four-phase handshake with one access in flight at a time. The host holds
 ``reg_write``, ``reg_addr`` and ``reg_wdata`` with ``reg_req`` until ``reg_ack`` rises, and
@@ -422,8 +422,8 @@ from ``scan_in[j]`` to ``scan_out[j]``. ``test_mode`` opens all clock gates, and
 are not in the chains. The scan shift check holds ``rst_n`` high while it shifts.
 
 The order of each chain is in the chain file ``build/flow/fib_lookup/scan_chains.txt``, which
-the flow wrote at the placement of run 29, the layout that run 31 keeps, and against which the
-netlist of run 31 was checked. Chain *j* passes through chain *j* mod 2 of one partition, and each partition chain
+the flow wrote at the placement of run 29, the layout that run 32 keeps, and against which the
+netlist of run 32 was checked. Chain *j* passes through chain *j* mod 2 of one partition, and each partition chain
 holds 489 flops. The partition chain sits between the block flops nearest the partition's
 scan pins, as the interface specification (section Scan chains) describes. Use the chain file
 for pattern generation.
@@ -489,7 +489,7 @@ for pattern generation.
 The chains hold 7,422 flops, 3,510 of them in the block's logic outside the partitions. The
 polarity follows from the scan flop's inverting output, as the interface specification (section
 Scan chains) explains. The scan shift check (``make scan-check``) passed on the final netlists
-of run 31. All chains of both levels shifted as ordered, and the three
+of run 32. All chains of both levels shifted as ordered, and the three
 chains that the check breaks on purpose were caught (5 of 5 runs). The simulation has no cell
 delays, so it shows connectivity and order only, and shift timing rests on sign-off in the
 ``shift`` mode.
@@ -497,39 +497,30 @@ delays, so it shows connectivity and order only, and shift timing rests on sign-
 Known limitations and open items
 --------------------------------
 
-The block is not signed off. The full sign-off of block run 31 (``signoff run
-signoff/fib_lookup.toml --record``) gave SIGNOFF OPEN with 26 checks passed and slack,
-clocks and lvs open on their pending rows, and the release run (``--release``) gave
-SIGNOFF FAIL on the same three items. The table holds the figures that the next block run will change.
+The block is not signed off. The full sign-off of block run 32 (``signoff run
+signoff/fib_lookup.toml --record``) gave SIGNOFF OPEN with 28 checks passed and only lvs open,
+on the ``wells`` item's pending row. Setup (+5.5 ps at SS), hold (+10.1 ps at FF), slew, clock
+slew, port skew and the output paths are met. The table holds what is still open.
 
-.. list-table:: Open items of block run 31
+.. list-table:: Open items of block run 32
    :header-rows: 1
 
    * - Item
      - Figure
      - Limit
      - Source
-   * - Setup, ``func``, SS
-     - -2.6 ps on 1 of 8,304 endpoints, a read-back word into the ``reg_rdata`` register
-       (``u_read_station.g_segment[0].stored[42]`` to ``u_update_unit.reg_rdata[42]``)
-     - 0 ps
-     - Sign-off
-   * - Clock slew, TT
-     - 65.3 ps on 3 of 3,510 register clock pins, the read-back selects
-       (``u_update_unit.read_select[0]``, ``[3]`` and ``[5]``) that the ECO moved up the tree
-     - 60 ps
-     - Sign-off
    * - Flat timing, both levels' netlists and parasitics
      - Every port group meets setup at SS and hold at FF, the tightest being the hi instances'
-       write bus (+43.2 ps) and the read-back words of ``u_dst_hi`` (+2.2 ps). The block's own
-       paths read -2.6 ps of setup at SS and -1.0 ps of hold at FF.
+       write bus (+43.3 ps) and the read-back words of ``u_dst_hi`` (+12.1 ps). The block's own
+       paths read +5.5 ps of setup at SS and -1.0 ps of hold at FF, on register port inputs
+       (``reg_wdata[5]`` into ``u_update_unit.data_sample[5]``).
      - 0 ps
      - ``make flat-timing``, and the specification, section Partition timing budget
    * - n-well taps (lvs ``wells``)
-     - Sign-off reads 884 n-wells as reaching no tap, the first of them in the middle of
-       full-width n-well rows of ``u_dst_lo``. Every n-well of the stream touches a tap of its
-       own level, and the count is not explained. The item is pending as a tool row, and the
-       project's wells check (``tests/wells``) stands in.
+     - Sign-off reads 884 n-wells as reaching no tap. They are the n-wells that hold a
+       transistor inside the four partitions (221 each), which the item judges against the
+       block's own taps only. Every one of them touches the partition's taps. The item is
+       pending as a tool row, and the project's wells check (``make wells``) stands in.
      - No untapped n-well
      - Sign-off and ``make wells``
    * - LVS
@@ -547,18 +538,19 @@ SIGNOFF FAIL on the same three items. The table holds the figures that the next 
      -
      - Constraints
 
-Hold, slew, port skew and the output setup of ``scan_out[1]`` are met in run 31 after three ECO
-rounds. These weaknesses of the current layout and flow are also open:
+These weaknesses of the current layout and flow are also open:
 
 * The west column, 11.9 um between the die edge and the partitions and the next-hop memory,
   carries every port net, the port registers and the register port. Global route is crowded
   there and in the south band. Because of it, the read-back words to the register port detour
   through the spine, about 600 um for a 330 um distance, and these are the paths that miss
-  setup. The ECO rounds recover most of it by clocking the launching registers earlier, which
-  is what left the three selects with slow clock edges.
+  setup. The ECO rounds recover it by clocking the launching registers earlier and by
+  buffering slow launches beside their registers. The worst setup path (+5.5 ps) is such a
+  read-back word.
 * Each ECO round's detailed route examines the whole die again (41 to 58 minutes a round).
-* A block run from an empty build folder does not repeat run 31 exactly: its clock tree stage
-  swapped two trunk delay buffers and global route then went its own way.
+* The clock tree stage of run 32 mirrored cells in an order that changed from run to run. The
+  stage now leaves that step out and repeats exactly, so a block run from an empty build
+  folder gives a layout of its own, which has not been taken to sign-off yet.
 * The partition's routed utilization (56.3%, partition run 12) is outside the window of 53% +/- 2
   that the placed-design check applies to the placed database.
 * The locked limits allow 44,000 cells for the partition and 24,000 for the block, twice the

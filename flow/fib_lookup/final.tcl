@@ -13,11 +13,36 @@ set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
 
 # Fill every row gap and tie the new cells to the supplies
+# global_connect skips dont_touch cells (ODB-0383), and the fourth ECO round adds its clock
+# leaf as one, so the flag is lifted around it.
+set block [ord::get_db_block]
 filler_placement $::env(FILL_CELLS)
+set held {}
+foreach inst [$block getInsts] {
+  if { [$inst isDoNotTouch] } {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
 check_placement -verbose
 
-set block [ord::get_db_block]
+# Stop on a cell whose supply pins are left unconnected
+set floating {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL" } {
+      lappend floating [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+if { [llength $floating] } {
+  error "final: [llength $floating] supply pins unconnected, first [lrange $floating 0 4]"
+}
+puts "final: every supply pin is connected, [llength $held] dont_touch cells among them"
 
 # Widen the cut pitch of the grid's V6 via arrays
 # The floorplan's stacked M2 to M7 connection has no -cut_pitch, so its V6 arrays put their
@@ -53,7 +78,6 @@ puts "final: $fixed_vias grid via arrays widened"
 # Give a net that shares its name with an instance a name of its own
 # The clock tree stage names each buffer it adds and its output net alike, and a Verilog
 # module has one namespace for both, so Yosys refused the netlist. Renaming keeps the wiring.
-set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {
   set name [$net getName]

@@ -1,12 +1,12 @@
-Block runs 30 and 31: second and third ECO rounds
-=================================================
+Block runs 30 to 32: second to fourth ECO rounds
+================================================
 
-Runs 30 and 31 take block run 29's routed database through more rounds of the post-route ECO
+Runs 30 to 32 take block run 29's routed database through more rounds of the post-route ECO
 stage (``make -C flow THREADS=4 fib_lookup-gds``, flow/fib_lookup/eco.mk). Each round extracts
 the previous round's result, repairs on the extracted parasitics, legalizes and reroutes only
 what changed, in a session of its own. Nothing before the ECO stage ran again. Run 30 is the
 second round (``fib_lookup-eco2``, commits 8d21d3a and 901de60), run 31 the third
-(``fib_lookup-eco3``).
+(``fib_lookup-eco3``) and run 32 the fourth (``fib_lookup-eco4``, commit b06f9e9).
 
 Causes left by the first round
 ------------------------------
@@ -139,6 +139,55 @@ pin then hangs at the far end of a longer net. A leaf buffer of their own beside
 mend the slew and give back part of the gain. This is not tried, and the clock slew of the three
 selects is a new miss of these rounds, on a pending row of its own.
 
+Fourth round (run 32)
+---------------------
+
+Run 31 left two misses, each with one cause in the paths:
+
+* The three moved selects hang at the far end of ``clknet_2_2_0_u_update_unit.bus_clk``, 82 to
+  86 um from its BUFx16f driver at x 42 um. Their clock pins read 67.2 ps of slew at SS, and the
+  larger driver of the third round gained nothing, because the wire sets the slew.
+* The -2.6 ps path starts at ``u_read_station.g_segment[0].stored[42]``, whose SDFHx1 drives
+  60 um of wire (x 124 to 184 um) to the first buffer of the read-back word: 217.3 ps of slew
+  and 142.7 ps of clock-to-output at SS. Every other path within 20 ps of zero starts at the
+  same segment's registers.
+
+The fourth round moves no clock pins (flow/fib_lookup/eco_leaf.tcl). A register clock pin over
+58 ps at SS whose driver is more than 40 um away gets a BUFx4 leaf of its own at the centre of
+such pins on its net, and a register that starts a path within the setup margin, with more than
+100 ps of output slew, gets a BUFx6f beside it for its loads beyond 30 um. The scan input of the
+next register stays on the register::
+
+   eco: extracted, before repair
+   func: worst setup slack -2.6 ps
+   eco leaf: eco_clock_leaf_1 at (124.7, 41.7) um drives 3 clock pins of clknet_2_2_0_u_update_unit.bus_clk
+   eco launch: u_read_station.g_segment[0].stored[42]$_DFF_P_/QN 217.3 ps of slew, eco_launch_3 beside it for 1 far loads
+   eco launch: 4 launch buffers
+   eco: after repair, on the repair's estimates
+   fast: worst setup slack 153.7 ps, worst hold slack 10.1 ps
+   func: worst setup slack 20.5 ps
+   eco: 4 cells resized, 41 buffers inserted, 0 cells removed, 91 nets changed
+   eco: detailed route 1 took 2683 s
+   eco: 0 violations after detailed route, 0 nets unrouted for pin access
+
+The 91 nets routed without a violation in 45 minutes (440, 191, 176, 1 and 0 markers). The final
+stage found the new leaf's supply pins unconnected: ``global_connect`` skips a dont_touch cell
+(``ODB-0383``), and the leaf is one. The final stage now lifts the flag around
+``global_connect`` and stops on any supply pin left unconnected, which it reported on this
+round's database before the change (``eco_clock_leaf_1/VDD`` and ``VSS``).
+``signoff run signoff/fib_lookup.toml --only slack,clocks,electrical,lvs`` on the result::
+
+   pass setup/func/SS: 0.00551 ns (at least 0), u_update_unit.read_select[3]$_SDFF_PP0_/QN to u_update_unit.reg_rdata[31]$_DFF_P_/D
+   pass hold/func/FF: 0.010088 ns (at least 0), u_nexthop_map.res_record[4]$_DFF_P_/QN to u_update_unit.data_sample[4]$_DFF_P_/SI
+   pass slew/func/TT: 35.607 ps (at most 60), u_read_station.g_segment[0].stored[49]$_DFF_P_/CLK; 0 of 3510 pins over
+   pass port_skew/func/SS/clk: 0.039026 ns (at most 0.04705), ...; 0 of 360 port registers over
+   pass slew/func/SS: 0 pins over; worst _08092_/Y 0.3197 ns (at most 0.32)
+   fail wells: 884 n-wells reach no tap (fill every row)
+
+Setup, hold, clock slew, port skew and slew are met. The leaf gave back part of the selects'
+advance, and their paths into ``reg_rdata`` are now the worst at +5.5 ps. The ``wells`` item is
+explained in runs/fib_lookup/wells_item.rst.
+
 Before and after
 ----------------
 
@@ -151,31 +200,39 @@ Sign-off figures, ``func`` mode:
      - Run 29, first round
      - Run 30, second round
      - Run 31, third round
+     - Run 32, fourth round
    * - Setup, SS (ps)
      - -32.8 on 3 endpoints
      - -11.5 on 2
      - -2.6 on 1
+     - met (+5.5)
    * - Output setup, ``scan_out[1]``, SS (ps)
      - -24.9
+     - met
      - met
      - met
    * - Hold, FF (ps)
      - -3.9 on 8 endpoints
      - -9.3 on 1
      - met (+0.4)
+     - met (+10.1)
    * - Slew, SS
      - 5 pins, up to 450.7 ps
      - 2 pins, up to 450.7 ps
      - met
+     - met (319.7 ps)
    * - Port skew, SS (ps)
      - 48.0, 9 registers over
      - met
      - met
+     - met (39.0)
    * - Clock slew, TT (ps)
      - met
      - 62.5 on 3 pins
      - 65.3 on 3 pins
+     - met (35.6)
    * - Changed nets, detailed route
      - 777, 58 min
      - 101, 50 min
      - 68, 41 min
+     - 91, 45 min

@@ -484,3 +484,15 @@ which sign-off times in the shift mode.
      - 0
      - 16,143
      - `ECO rounds <eco_rounds.rst>`_
+   * - 32
+     - Fourth ECO round on run 31: a leaf buffer for the three far select clock pins, buffers
+       beside four slow read station launches (41 buffers, 91 nets rerouted, 0 violations),
+       full sign-off SIGNOFF OPEN on the n-well taps item only
+     - Routed
+     -
+     - +5.5
+     -
+     - +10.1
+     - 0
+     - 16,184
+     - `ECO rounds <eco_rounds.rst>`_

@@ -9,33 +9,37 @@ software updates every table through a four-phase register port while lookups fl
 The trie segment `trie_segment` is a hardened partition placed four times in the block
 (`u_dst_hi`, `u_dst_lo`, `u_src_hi`, `u_src_lo`). The design holds 41 SRAMs.
 
-![Routed block (run 31, run 29's layout after three ECO rounds): four trie segments around the spine, signals over the lower segments on M7, the band along the south edge and the table memories in the east column](runs/fib_lookup/fib_lookup_routed.png)
+![Routed block (run 32, run 29's layout after four ECO rounds): four trie segments around the spine, signals over the lower segments on M7, the band along the south edge and the table memories in the east column](runs/fib_lookup/fib_lookup_routed.png)
 
 ## Release 1.0
 
-Release 1.0 is the design and flow of commit 6a22415. Its figures come from partition run 12
-and block run 31, both built by `make` in the main build folder; the records name each run's
-commit.
+Release 1.0 is the design and flow of commit b06f9e9 with the final stage's supply check of the
+commit that records run 32. Its figures come from partition run 12 and block run 32, both built
+by `make` in the main build folder; the records name each run's commit.
 
 * `trie_segment` is signed off. `signoff run signoff/trie_segment.toml --release` gave SIGNOFF
   PASS on run 12's frozen views (29 checks, runs/trie_segment/release.rst).
-* `fib_lookup` is not signed off. `signoff run signoff/fib_lookup.toml --release` on run 31
-  gave SIGNOFF FAIL (27 checks passed, runs/fib_lookup/release.rst). Three items are open: functional setup
-  misses by 2.6 ps on one endpoint, the clock slew of three moved registers is 65.3 ps at TT
-  against 60 ps, and the lvs `wells` item, whose count the project cannot explain, stands on a
-  'tool:' row with the project's own wells check in its place.
+* `fib_lookup` is not signed off. `signoff run signoff/fib_lookup.toml --record` on run 32 gave
+  SIGNOFF OPEN with 28 checks passed: timing, clocks, slew, power, drop and the DRC deck are met,
+  and one item is open, the lvs `wells` item. It counts the n-wells that hold a transistor inside
+  the four partitions (4 x 221 = 884) and judges them against the block's own taps only, while
+  every one of them touches the partition's taps (runs/fib_lookup/wells_item.rst). It stands on a
+  'tool:' pending row, and `make wells` stands in. The release run (`--release`) fails on that
+  item alone (runs/fib_lookup/release.rst).
 * Flat timing with the one frozen partition in all four places meets every port group at SS
-  and FF. The block's own paths miss by 2.6 ps of setup and 1.0 ps of hold there.
-* `make signoff` from an empty build folder has not run to its end. A clean build reproduced the
-  partition and the block up to detailed placement exactly, and then diverged at the clock tree
-  (runs/clean_build.rst).
+  and FF. The block's own paths meet setup (+5.5 ps) and miss hold at FF by 1.0 ps on register
+  port inputs.
+* `make signoff` from an empty build folder has not run to its end. The clock tree stage did not
+  repeat exactly until it left out `optimize_mirroring` (runs/clean_build.rst, section Cause).
+  Run 32's clock tree was built with that step, so the current flow gives a layout of its own from
+  the clock tree on, and that layout has not reached sign-off.
 
 ## Targets and results
 
-Figures come from block run 31 and partition run 12, built by `make` (block run 31 is run 29's
-layout, flow of commit b2bc6ed, taken through three ECO rounds by the flow of commit 6a22415,
-and signed off with `--record`), and from the runs that older rows name (runs/README.rst
-gathers them).
+Figures come from block run 32 and partition run 12, built by `make` (block run 32 is run 29's
+layout, flow of commit b2bc6ed, taken through three ECO rounds by the flow of commit 6a22415 and
+a fourth by the flow of commit b06f9e9, and signed off with `--record`), and from the runs that
+older rows name (runs/README.rst gathers them).
 Timing before routing uses estimated parasitics. Every memory arc rests on the memories'
 typical-only views, so memory paths are estimates at every stage.
 
@@ -45,17 +49,17 @@ typical-only views, so memory paths are estimates at every stage.
 | Throughput | 15 lookups in 16 cycles | 15.000 | runs/function/bench_and_mutants.rst |
 | Partition setup at SS, 1.0625 GHz, 5% OCV, 28 ps | slack at least 0 | +18.3 ps (routed, signed off, on the rebudget) | trie_segment run 12 |
 | Partition hold at FF, 8 ps | slack at least 0 | +26.8 ps (routed, signed off) | trie_segment run 12 |
-| Block setup at SS, routed, functional | slack at least 0 | -2.6 ps on 1 of 8,304 endpoints (a read-back word into `reg_rdata`); output setup met (`scan_out[1]` -24.9 ps after the first ECO round) | fib_lookup run 31, sign-off; runs/fib_lookup/eco_rounds.rst |
-| Block hold, routed | slack at least 0 | met at SS, TT and FF (+0.4 ps at FF) | fib_lookup run 31, sign-off |
-| Block detailed route | no violation | 0 (79.2 min at 12 threads), and 0 after each of three ECO rounds (777, 101 and 68 nets rerouted in 58, 50 and 41 min) | fib_lookup runs 29 to 31 |
-| Block DRC deck | no marker | passed (212 of 1,058 windows, as the deck samples) | fib_lookup run 31, sign-off |
-| Block clock tree | port skew at most 47 ps, clock slew at most 60 ps at TT | port skew met at SS, TT and FF; clock slew 65.3 ps at TT on 3 of 3,510 register pins (the read-back selects that the ECO moved up the tree) | fib_lookup run 31, sign-off; `make clock-report` |
-| Block slew | at most 320 ps | met; capacitance met | fib_lookup run 31, sign-off |
-| Block sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 26 checks pass, and slack, clocks and lvs are open on their pending rows; the release run (`--release`) fails on them | fib_lookup run 31; runs/fib_lookup/eco_rounds.rst |
+| Block setup at SS, routed, functional | slack at least 0 | met, +5.5 ps (a read-back select into `reg_rdata`); output setup met (+51.0 ps) | fib_lookup run 32, sign-off; runs/fib_lookup/eco_rounds.rst |
+| Block hold, routed | slack at least 0 | met at SS, TT and FF (+10.1 ps at FF) | fib_lookup run 32, sign-off |
+| Block detailed route | no violation | 0 (79.2 min at 12 threads), and 0 after each of four ECO rounds (777, 101, 68 and 91 nets rerouted in 58, 50, 41 and 45 min) | fib_lookup runs 29 to 32 |
+| Block DRC deck | no marker | passed (212 of 1,058 windows, as the deck samples) | fib_lookup run 32, sign-off |
+| Block clock tree | port skew at most 47 ps, clock slew at most 60 ps at TT | met: port skew 39.0 ps at SS, clock slew 35.6 ps at TT | fib_lookup run 32, sign-off; `make clock-report` |
+| Block slew | at most 320 ps | met (319.7 ps at SS); capacitance met | fib_lookup run 32, sign-off |
+| Block sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 28 checks pass, and lvs is open on the `wells` item's 'tool:' row; the release run (`--release`) fails on that item | fib_lookup run 32; runs/fib_lookup/wells_item.rst |
 | Static IR drop, partition share | at most 0.5% | 0.256% VDD, 0.404% VSS | trie_segment run 8, sign-off ir passes on run 11 |
-| Static IR drop, block share | at most 2.5% | 1.83% VDD, 1.91% VSS (worst at `u_dst_lo`) | fib_lookup run 31, sign-off |
-| Block power, TT, workload | (recorded) | 142.4 mW | fib_lookup run 31, sign-off |
-| SLVT share | at most 32% of cells | partition 0.0% (routed), block 1.0% of its own cells and 0.3% with the four partitions (routed) | runs/targets/targets.rst; `make targets` on fib_lookup run 31 and trie_segment run 12 |
+| Static IR drop, block share | at most 2.5% | 1.83% VDD, 1.91% VSS (worst at `u_dst_lo`) | fib_lookup run 32, sign-off |
+| Block power, TT, workload | (recorded) | 142.4 mW | fib_lookup run 32, sign-off |
+| SLVT share | at most 32% of cells | partition 0.0% (routed), block 1.0% of its own cells and 0.3% with the four partitions (routed) | runs/targets/targets.rst; `make targets` on fib_lookup run 32 and trie_segment run 12 |
 | Partition utilization | 53% | 53.9% placed with scan, 56.3% routed (reported only) | trie_segment run 12, `make targets` |
 | Partition outline | about 2:1 | 168.048 x 83.160 um (2.02:1) | trie_segment run 4 |
 | Block outline | about 2:1 | 450.036 x 224.910 um (2.001:1) | runs/targets/targets.rst |
@@ -64,8 +68,8 @@ typical-only views, so memory paths are estimates at every stage.
 | Block's own cells (estimate 12,000) | estimate | 9,189 at synthesis, 12,058 placed, 16,384 routed | fib_lookup runs 18 and 21 |
 | Coverage | 90% of lines and branches | block 99.5% and 98.7%, partition 100% | runs/function/bench_and_mutants.rst |
 | Mutants | 26 of 30, 14 of 20 in control | block 28 and 18, partition 27 and 19 | runs/function/bench_and_mutants.rst |
-| Flat timing, four partitions, routed | every port group met | on the rebudget: every port group meets setup at SS (at least +43.2 ps, the hi instances' write bus) and hold at FF (at least +2.2 ps, `u_dst_hi` read-back); the block's own paths -2.6 ps of setup and -1.0 ps of hold. On the old budget (run 26): hold -13.2 ps, setup -40.1 ps | fib_lookup runs 31 and 26 (`make flat-timing`); tables in the specification, section Partition timing budget |
-| Scan shift through every chain | every chain shifts | both levels' routed netlists pass (5 of 5 runs: both levels shift, and three broken chains are caught) | fib_lookup run 31 (`make scan-check`); runs/scan/final_shift.rst |
+| Flat timing, four partitions, routed | every port group met | on the rebudget: every port group meets setup at SS (at least +43.3 ps, the hi instances' write bus) and hold at FF (at least +12.1 ps, `u_dst_hi` read-back); the block's own paths +5.5 ps of setup and -1.0 ps of hold. On the old budget (run 26): hold -13.2 ps, setup -40.1 ps | fib_lookup runs 32 and 26 (`make flat-timing`); tables in the specification, section Partition timing budget |
+| Scan shift through every chain | every chain shifts | both levels' routed netlists pass (5 of 5 runs: both levels shift, and three broken chains are caught) | fib_lookup run 32 (`make scan-check`); runs/scan/final_shift.rst |
 
 ## Closed and open
 
@@ -123,6 +127,20 @@ skew and output setup are met. Of the own checks on run 31, the clock report, th
 four-state reset, the wells check, the targets and `make handoff` pass; flat timing meets every
 port group and fails on the block's own paths (setup -2.6 ps, hold -1.0 ps at FF).
 
+Block run 32 takes run 31 through a fourth ECO round, which moves no clock pins. It gives the
+three moved read-back selects a leaf buffer of their own beside them, and the read station
+registers whose output drives 60 um of wire a buffer beside them (runs/fib_lookup/eco_rounds.rst).
+Its full sign-off (`--record`, runs/signoff.csv) gave SIGNOFF OPEN: 28 checks passed, and only
+lvs is open, on the `wells` item's 'tool:' row. Setup is met by 5.5 ps at SS, hold by 10.1 ps at
+FF, and the clock slew peaks at 35.6 ps at TT. The final stage now ties dont_touch cells to the
+supplies too and stops on any supply pin left open, since `global_connect` had skipped the new
+clock leaf. The `wells` count is explained: it is the n-wells that hold a transistor inside the
+partitions, judged against the block's own taps (runs/fib_lookup/wells_item.rst). Of the own
+checks on run 32, the clock report, the scan shift (5 of 5), the four-state reset, the wells
+check (5 of 5), the targets (9 passed, 1 reported) and `make handoff` pass; flat timing meets
+every port group and the block's own setup (+5.5 ps), and misses hold at FF by 1.0 ps on
+register port inputs (`reg_wdata[5]` into `u_update_unit.data_sample[5]`).
+
 The RTL is frozen at commit 6703b9a. The specification (section Outlines at RTL freeze) gives
 each level's outline. Any later RTL change needs a reason from a report, a review finding or a
 failing test, and is listed here. None has been made.
@@ -154,39 +172,46 @@ Closed:
   n-well taps of each level's own cells (tests/wells).
 * `make signoff` builds both levels to GDS, runs the full sign-off at both levels and then the
   own checks.
-* The block's port skew, hold, slew and output setup (run 31), after three ECO rounds on the
-  extracted parasitics.
+* The block's setup, hold, slew, clock slew, port skew and output paths (run 32), after four ECO
+  rounds on the extracted parasitics.
+* The clock tree stage repeats exactly (three runs byte for byte), since it no longer runs
+  `optimize_mirroring` (runs/clean_build.rst, section Cause).
 * The hand-off views (`make handoff`), with the block abstract's clock pin marked as a clock
   and the frozen partition checked against its record, and the integration notes
   (doc/integration.rst).
 * The partition's release run (`--release`, SIGNOFF PASS).
 
-Open (block run 31, each with its pending row where sign-off judges it):
+Open (block run 32, each with its pending row where sign-off judges it):
 
-* Timing: functional setup -2.6 ps at SS on one endpoint (a read station word into
-  `reg_rdata`). The read-back words to the register port detour through the spine, because the
-  west column and the south band are crowded at global route (-326 ps there in run 29), and the
-  ECO rounds recover that by clocking their launching registers earlier.
-* Clock slew: 65.3 ps at TT on the three read-back selects that the ECO moved two levels up the
-  bus gate's branch, onto a net that spans 80 um from its driver. A leaf buffer of their own
-  beside them is the next step and is not tried.
-* Sign-off's lvs `wells` item reads 884 partition n-wells as untapped at the block on runs 29 to
-  31 (852 on run 26; a 'tool:' pending row, tried again with signoff 1.6d). Every n-well of the
-  stream touches a tap of its own level, no partition n-well touches a block n-well, and neither
-  the partition's taps left out (1,880), nor one instance orientation, nor a merge gives 884.
-  tests/wells stands in: every n-well of the block's own cells touches a block tap.
-* Flat timing: every port group meets setup and hold, and the block's own paths miss (setup
-  -2.6 ps, hold -1.0 ps at FF, where sign-off of the block alone reads +0.4 ps).
-* `make signoff` from an empty build folder has not run to its end, and the clock tree stage does
-  not repeat exactly: a clean build swapped the masters of two trunk delay buffers and then went
-  its own way at global route (runs/clean_build.rst). The cause is not found.
+* Sign-off's lvs `wells` item reads 884 n-wells as untapped at the block on runs 29 to 32 (852 on
+  run 26; a 'tool:' pending row, tried again with signoff 1.6d). They are the n-wells that hold a
+  transistor inside the four partitions, 221 an instance, which the item judges against the
+  block's own taps only. Every one of them touches the partition's taps, and the partition passes
+  the item on its own stream. A probe with one top-cell n-well joining 70 rows of `u_dst_lo` to a
+  block n-well read 814 (runs/fib_lookup/wells_item.rst). `make wells` stands in: every n-well of
+  the block's own cells touches a block tap, and every n-well with a transistor touches a tap of
+  its own level.
+* Flat timing: every port group meets setup and hold, and the block's own paths miss hold at FF by
+  1.0 ps on register port inputs, where sign-off of the block alone reads at least +10.1 ps. The
+  constraints count the input delays from the register that they pick near the mean clock
+  arrival of the netlist that they are given. In the flat netlist, partitions included, that
+  register is clocked at 352.8 ps at FF, against a block register mean of 388.9 ps, so the
+  register port inputs launch earlier in the flat run. The test stays as it is, and the miss is
+  listed.
+* `make signoff` from an empty build folder has not run to its end. The clock tree stage now
+  repeats exactly, but run 32 was built with the mirroring step in place, so the current flow
+  gives a layout of its own from the clock tree on. That layout reached detailed routing in a
+  separate build folder during this work, and its figures are not recorded.
+* The block's placement stage and the partition's still run `optimize_mirroring`. They repeated
+  in the clean build, but the same kind of tie can occur there.
 * The ECO's detailed route re-examines the whole die (41 to 58 minutes a round). On run 26,
   before new cells kept the block's one-site padding, it stopped twice with `DRT-1231` and then
   stayed at 474 spacing markers; the rounds since, with the padding, had neither. That the
   padding is the cause is suspected, not shown.
 * The floorplan's west column (11.9 um between the die edge and the partitions and the
   next-hop memory) carries every port net, the port registers and the register port, and is
-  where global route is crowded. It is the cause behind the read-back detour.
+  where global route is crowded. It is the cause behind the read-back detour, and the worst setup
+path (+5.5 ps) is still such a read-back word.
 * The partition's routed utilization (56.3%) is outside the 53% +/- 2 window of the
   placed-design check, which applies to the placed database.
 * The locked limits give `cells = 44000` for the partition and `24000` for the block, twice the
@@ -219,8 +244,8 @@ with the partition's run record) and `fib_lookup/` (GDS with the four partitions
 abstract with the signal pins on the west edge, `clk` marked as the clock pin, M1 to M7
 obstructed and the supplies as M8 and M9 pins, Liberty at the three corners, each written in a
 session of its own without a driving cell, netlist, SPEF, the eight scan chains and both SDC
-files), then `MANIFEST.csv` with each file's size, SHA-256, level, run and commit. On run 31 it
-took 104 s. doc/integration.rst is the guide to these views for chip integration.
+files), then `MANIFEST.csv` with each file's size, SHA-256, level, run and commit. On run 32 it
+took 79 s. doc/integration.rst is the guide to these views for chip integration.
 The SDC files source `/opt/signoff/sdc.tcl` for their port budgets.
 
 The documents are in doc/: the specification (`doc/specification.rst`), the interface
