@@ -828,10 +828,10 @@ The revised set is the partition's constraint set from partition run 12 on. The 
 rebuilt on it and signed off (setup +18.3 ps at SS, hold +26.8 ps at FF), and its views are
 frozen from that run; the block, the flat timing and the hand-off use them in all four places.
 The write bus keeps 341 ps inside the partition, which is where its setup slack went (run 11:
-+50.1 ps). Block run 29 is the first block routed on the frozen partition, and run 32 is the
-same layout after four rounds of its post-route ECO. Its flat slack on the new budget is below.
++50.1 ps). Block run 29 is the first block routed on the frozen partition, and run 33 is the
+same layout after five rounds of its post-route ECO. Its flat slack on the new budget is below.
 
-.. list-table:: Flat slack on the routed block of run 32, new budget, SS setup and FF hold (ps)
+.. list-table:: Flat slack on the routed block of run 33, new budget, SS setup and FF hold (ps)
    :header-rows: 1
 
    * - Port group
@@ -840,32 +840,32 @@ same layout after four rounds of its post-route ECO. Its flat slack on the new b
      - ``u_src_hi``
      - ``u_src_lo``
    * - Lookup in
-     - 271.2 / 99.9
-     - 332.1 / 114.8
-     - 273.7 / 98.0
-     - 329.0 / 100.8
+     - 270.6 / 99.9
+     - 332.3 / 114.8
+     - 273.4 / 98.0
+     - 329.1 / 100.7
    * - Write bus
-     - 43.3 / 109.5
-     - 259.6 / 100.9
-     - 43.5 / 89.0
-     - 259.9 / 100.1
+     - 43.4 / 109.5
+     - 259.6 / 100.8
+     - 43.6 / 89.2
+     - 260.0 / 100.1
    * - Read-back
      - 476.9 / 12.1
-     - 350.2 / 14.4
-     - 440.2 / 13.3
-     - 356.3 / 14.4
+     - 350.1 / 14.5
+     - 440.1 / 13.3
+     - 356.2 / 14.5
    * - Lookup out
      - 363.4 / 128.2
-     - 165.2 / 13.8
+     - 165.0 / 13.8
      - 346.3 / 129.0
-     - 497.1 / 21.3
+     - 497.0 / 21.4
 
-Every group meets setup and hold, with at least 43.3 ps of setup in the hi instances' write bus
+Every group meets setup and hold, with at least 43.4 ps of setup in the hi instances' write bus
 and 12.1 ps of hold in the read-back words of ``u_dst_hi``, where the block side is the shortest
 (124 ps at FF, against 148 to 170 ps in the other instances). After run 29's first ECO round the
 same hold read -2.0 ps; the later rounds repaired it on the block's side. The block's own paths
-read +5.5 ps of setup at SS and -1.0 ps of hold at FF in run 32. The rebudget is not revised
-again, since the remaining miss is on the block's side.
+read +9.3 ps of setup at SS and +2.9 ps of hold at FF in run 33. The rebudget is not revised
+again, since no flat path misses.
 
 Power
 -----

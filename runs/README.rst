@@ -174,6 +174,15 @@ estimates. Area is standard-cell area without taps, fill and memories, where the
      - 0
      - 0 (router); deck passed
      - 16,184 cells
+   * - fib_lookup 33
+     - Run 32 after the fifth ECO round, full sign-off SIGNOFF OPEN (open: the n-well taps
+       item's tool row only), flat timing passes
+     - +9.3 functional (sign-off)
+     - 0
+     - +10.1 (sign-off), +2.9 (flat, block's own paths)
+     - 0
+     - 0 (router); deck passed
+     - 16,208 cells
 
 Block run 10 (stations moved into boxes in the band after global placement) placed at
 -72.6 ps and its global route was stopped unfinished after 29 minutes; the change was

@@ -54,8 +54,45 @@ buffer comes first is mirrored. The hold buffer chains have the same kind of tie
 The stage now leaves ``optimize_mirroring`` out. Three runs of it gave the same database byte
 for byte (sha256 e33b0dfe...), for 0.8% more half-perimeter wirelength than the main build's
 stage (325,395.9 against 322,737.4 um) and -61.5 ps of setup at SS before global route
-(-60.3 ps). The main build's runs 29 to 31 were made with the command in place, so the fixed
+(-60.3 ps). The main build's runs 29 to 33 were made with the command in place, so the fixed
 stage does not reproduce them, and the block after the clock tree has to be built again to
 give figures of its own. The block's placement stage and the partition's still run
 ``optimize_mirroring``. They repeated in the clean build, but the same kind of tie can occur
 there.
+
+The fixed stage from the main build's placement
+-----------------------------------------------
+
+The flow of commit b06f9e9 ran in a build folder of its own, on copies of the partition's
+build and of the block's stages up to detailed placement, which the clean build had shown to
+repeat byte for byte (``make -C flow THREADS=4 fib_lookup-gds``). It was stopped in the first
+ECO round to free the cores for the main build's fifth round, so none of its figures are
+sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Fixed flow
+     - Main build (run 29)
+   * - Clock tree, database
+     - sha256 e33b0dfe..., the same as the three test runs of the fixed script
+     - b5392189...
+   * - Clock tree, functional setup and fast hold before global route (ps)
+     - 0.0 and +9.8
+     - +1.7 and +8.4
+   * - Global route after repair, functional setup at SS (ps)
+     - -144.1
+     - -326.3
+   * - Global route after repair, hold at FF (ps)
+     - -26.4
+     - -24.9
+   * - Cells after global route
+     - 15,869
+     - 15,790
+   * - Detailed route
+     - 0 violations, 80.1 min at 12 threads beside other jobs
+     - 0 violations, 79.2 min
+
+The fixed flow's global route reads 182 ps better setup than run 29's. Whether it keeps that
+lead after the ECO rounds is not known, since no round ran to its end in that folder.

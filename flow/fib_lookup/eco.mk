@@ -96,3 +96,25 @@ $(FL)-eco4: $(FL)-eco3
 	  sh -c '$(FL_OPENROAD) $(FL)/eco_extract.tcl && \
 	    env THREADS=$(FL_ECO4_THREADS) stdbuf -oL -eL openroad -no_splash -no_init -exit \
 	      -threads $(FL_ECO4_THREADS) $(FL)/eco.tcl'
+
+# Fifth round on the fourth round's result
+# Run 32 met every sign-off figure of the block, and flat timing missed hold at FF by 1.0 ps
+# on register port inputs, which the block alone reads at +12.9 ps (eco.tcl, input guard). The
+# fifth round buffers the endpoints of input port paths under 20 ps of hold at the fast
+# corner, where their setup keeps 50 ps, and repairs as before.
+FL_ECO5_DIR := $(FL_BUILD_BACKEND)/eco5
+FL_ECO5_ENV := HOLD_KEEPS_SETUP=1 INPUT_HOLD_GUARD_PS=20 INPUT_HOLD_SETUP_PS=50
+
+.PHONY: $(FL)-eco5
+$(FL)-eco5: $(FL)-eco4
+	@mkdir -p $(FL_BACKEND_REPORTS) $(FL_ECO5_DIR)
+	@$(STAGE) --name $@ --stamp $(FL_BUILD_BACKEND)/7_eco5.stamp --log $(FL_BACKEND_LOGS)/7_eco5.log \
+	  --inputs $(FL_BACKEND_SCRIPTS) $(FL)/route_layers.tcl $(FL)/eco_extract.tcl $(FL)/eco.tcl \
+	    $(FL_BUILD_BACKEND)/7_eco4.odb \
+	  --outputs $(FL_BUILD_BACKEND)/7_eco5.odb -- \
+	  $(FL_BACKEND_ENV) $(FL_ECO5_ENV) SETUP_MARGIN_PS=$(FL_ECO3_SETUP_MARGIN) \
+	    INPUT=$(FL_BUILD_BACKEND)/7_eco4.odb SPEF_DIR=$(FL_ECO5_DIR) OUTPUT=$(FL_BUILD_BACKEND)/7_eco5.odb \
+	    REPORT_DIR=$(FL_BACKEND_REPORTS)/eco5 \
+	  sh -c '$(FL_OPENROAD) $(FL)/eco_extract.tcl && \
+	    env THREADS=$(FL_ECO4_THREADS) stdbuf -oL -eL openroad -no_splash -no_init -exit \
+	      -threads $(FL_ECO4_THREADS) $(FL)/eco.tcl'

@@ -158,6 +158,38 @@ for { set round 1 } { $round <= 3 } { incr round } {
       -buffer_name eco_hold_$manual_buffers -net_name eco_hold_net_$manual_buffers
   }
 }
+
+# Hold the paths from input ports to a guard of their own from the fifth round on
+# Flat timing counts the input delays from a register that the constraints pick among every
+# register of the netlist, partitions included, and in run 32 that register was clocked
+# 13.9 ps earlier at FF than in the block alone: the register port inputs missed hold by
+# 1.0 ps there with +12.9 ps here. An endpoint of such a path under the guard at the fast
+# corner gets a hold buffer, where its setup has at least the set slack to spare.
+if { [info exists ::env(INPUT_HOLD_GUARD_PS)] } {
+  set input_guard $::env(INPUT_HOLD_GUARD_PS)
+  set input_endpoints {}
+  foreach path [find_timing_paths -path_delay min -from [all_inputs] -group_path_count 1000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $input_guard] {
+    set pin [get_property $path endpoint]
+    if { ![get_property $pin is_port] } {
+      lappend input_endpoints [get_full_name $pin]
+    }
+  }
+  set input_buffers 0
+  foreach endpoint [lsort -unique $input_endpoints] {
+    set setup_paths [find_timing_paths -path_delay max -to [get_pins $endpoint]]
+    set setup_slack [expr { [llength $setup_paths] ? [get_property [lindex $setup_paths 0] slack] : 1e9 }]
+    if { $setup_slack < $::env(INPUT_HOLD_SETUP_PS) } {
+      puts [format "eco: %s keeps its input path, %.1f ps of setup" $endpoint $setup_slack]
+      continue
+    }
+    incr manual_buffers
+    incr input_buffers
+    insert_buffer -load_pins $endpoint -buffer_cell $hold_buffer \
+      -buffer_name eco_hold_$manual_buffers -net_name eco_hold_net_$manual_buffers
+  }
+  puts "eco: $input_buffers of [llength [lsort -unique $input_endpoints]] input path endpoints under $input_guard ps of hold buffered"
+}
 puts "eco: hold repair took [elapsed $start], $manual_buffers buffers by hand"
 puts "eco: after repair, on the repair's estimates"
 report_corner_slacks

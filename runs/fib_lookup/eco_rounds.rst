@@ -1,12 +1,13 @@
-Block runs 30 to 32: second to fourth ECO rounds
-================================================
+Block runs 30 to 33: second to fifth ECO rounds
+===============================================
 
-Runs 30 to 32 take block run 29's routed database through more rounds of the post-route ECO
+Runs 30 to 33 take block run 29's routed database through more rounds of the post-route ECO
 stage (``make -C flow THREADS=4 fib_lookup-gds``, flow/fib_lookup/eco.mk). Each round extracts
 the previous round's result, repairs on the extracted parasitics, legalizes and reroutes only
 what changed, in a session of its own. Nothing before the ECO stage ran again. Run 30 is the
 second round (``fib_lookup-eco2``, commits 8d21d3a and 901de60), run 31 the third
-(``fib_lookup-eco3``) and run 32 the fourth (``fib_lookup-eco4``, commit b06f9e9).
+(``fib_lookup-eco3``) run 32 the fourth (``fib_lookup-eco4``, commit b06f9e9) and run 33 the fifth
+(``fib_lookup-eco5``, the commit that records it).
 
 Causes left by the first round
 ------------------------------
@@ -188,6 +189,42 @@ Setup, hold, clock slew, port skew and slew are met. The leaf gave back part of 
 advance, and their paths into ``reg_rdata`` are now the worst at +5.5 ps. The ``wells`` item is
 explained in runs/fib_lookup/wells_item.rst.
 
+Fifth round (run 33)
+--------------------
+
+Run 32 met every sign-off figure of the block, and flat timing (``make flat-timing``) missed hold
+at FF by 1.0 ps on five register port inputs (``reg_wdata[5]`` into
+``u_update_unit.data_sample[5]`` the worst), which the block alone reads at +12.9 ps. The
+constraints count the input delays from the register that they pick near the mean clock arrival
+of the netlist that they are given. In the flat netlist, with the partitions' registers, that
+register is clocked at 352.8 ps at FF, and in the block alone at 366.7 ps (an OpenSTA session on
+run 32's final database with sign-off's parasitics), so the inputs launch 13.9 ps earlier there.
+
+The fifth round buffers the endpoint of every input port path under 20 ps of hold at FF, where
+its setup keeps at least 50 ps (eco.tcl, input guard), and repairs as before::
+
+   eco: extracted, before repair
+   func: worst setup slack 5.5 ps
+   eco: 24 of 24 input path endpoints under 20 ps of hold buffered
+   eco: after repair, on the repair's estimates
+   func: worst setup slack 20.2 ps
+   eco: 2 cells resized, 24 buffers inserted, 0 cells removed, 59 nets changed
+   eco: detailed route 1 took 3313 s
+   eco: 0 violations after detailed route, 0 nets unrouted for pin access
+
+The 59 nets routed without a violation in 55 minutes (297, 195, 194, 3 and 0 markers). The full
+sign-off (``--record``) gave SIGNOFF OPEN with 28 checks passed and only the ``wells`` item
+open::
+
+   pass setup/func/SS: 0.009273 ns (at least 0), u_update_unit.read_select[0]$_SDFF_PP0_/QN to u_update_unit.reg_rdata[44]$_DFF_P_/D
+   pass hold/func/FF: 0.010104 ns (at least 0), u_nexthop_map.res_record[4]$_DFF_P_/QN to u_update_unit.data_sample[4]$_DFF_P_/SI
+   pass slew/func/TT: 35.707 ps (at most 60), u_read_station.g_segment[0].stored[49]$_DFF_P_/CLK; 0 of 3510 pins over
+   pass slew/func/SS: 0 pins over; worst _08092_/Y 0.3196 ns (at most 0.32)
+   SIGNOFF OPEN fib_lookup (not signed off): 28 passed; open: lvs
+
+Flat timing passes: the block's own paths read +9.3 ps of setup at SS and +2.9 ps of hold at FF,
+and every port group meets both.
+
 Before and after
 ----------------
 
@@ -201,13 +238,16 @@ Sign-off figures, ``func`` mode:
      - Run 30, second round
      - Run 31, third round
      - Run 32, fourth round
+     - Run 33, fifth round
    * - Setup, SS (ps)
      - -32.8 on 3 endpoints
      - -11.5 on 2
      - -2.6 on 1
      - met (+5.5)
+     - met (+9.3)
    * - Output setup, ``scan_out[1]``, SS (ps)
      - -24.9
+     - met
      - met
      - met
      - met
@@ -216,23 +256,34 @@ Sign-off figures, ``func`` mode:
      - -9.3 on 1
      - met (+0.4)
      - met (+10.1)
+     - met (+10.1)
    * - Slew, SS
      - 5 pins, up to 450.7 ps
      - 2 pins, up to 450.7 ps
      - met
      - met (319.7 ps)
+     - met (319.6 ps)
    * - Port skew, SS (ps)
      - 48.0, 9 registers over
      - met
      - met
+     - met (39.0)
      - met (39.0)
    * - Clock slew, TT (ps)
      - met
      - 62.5 on 3 pins
      - 65.3 on 3 pins
      - met (35.6)
+     - met (35.7)
    * - Changed nets, detailed route
      - 777, 58 min
      - 101, 50 min
      - 68, 41 min
      - 91, 45 min
+     - 59, 55 min
+   * - Flat timing, block's own paths, setup SS / hold FF (ps)
+     - -32.8 / -6.8
+     -
+     - -2.6 / -1.0
+     - +5.5 / -1.0
+     - +9.3 / +2.9

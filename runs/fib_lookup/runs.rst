@@ -496,3 +496,15 @@ which sign-off times in the shift mode.
      - 0
      - 16,184
      - `ECO rounds <eco_rounds.rst>`_
+   * - 33
+     - Fifth ECO round on run 32: hold buffers at the 24 endpoints of input port paths under
+       20 ps at FF (59 nets rerouted, 0 violations), full sign-off SIGNOFF OPEN on the n-well
+       taps item only, flat timing passes
+     - Routed
+     -
+     - +9.3
+     -
+     - +10.1
+     - 0
+     - 16,208
+     - `ECO rounds <eco_rounds.rst>`_

@@ -1,8 +1,8 @@
 Sign-off's lvs wells item on the block
 ======================================
 
-Sign-off's lvs ``wells`` item fails on the block with the same figure on runs 29 to 31, and
-again with signoff 1.6d on run 31's stream::
+Sign-off's lvs ``wells`` item fails on the block with the same figure on runs 29 to 31, again
+with signoff 1.6d on run 31's stream, and on runs 32 and 33::
 
    fail wells: 884 n-wells reach no tap (fill every row): 266.136,167.94 um, 266.136,164.16 um, 266.136,159.84 um, 266.136,167.4 um, 266.136,149.04 um and 879 more
 

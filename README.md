@@ -9,36 +9,37 @@ software updates every table through a four-phase register port while lookups fl
 The trie segment `trie_segment` is a hardened partition placed four times in the block
 (`u_dst_hi`, `u_dst_lo`, `u_src_hi`, `u_src_lo`). The design holds 41 SRAMs.
 
-![Routed block (run 32, run 29's layout after four ECO rounds): four trie segments around the spine, signals over the lower segments on M7, the band along the south edge and the table memories in the east column](runs/fib_lookup/fib_lookup_routed.png)
+![Routed block (run 33, run 29's layout after five ECO rounds): four trie segments around the spine, signals over the lower segments on M7, the band along the south edge and the table memories in the east column](runs/fib_lookup/fib_lookup_routed.png)
 
 ## Release 1.0
 
-Release 1.0 is the design and flow of commit b06f9e9 with the final stage's supply check of the
-commit that records run 32. Its figures come from partition run 12 and block run 32, both built
-by `make` in the main build folder; the records name each run's commit.
+Release 1.0 is the design and flow of the commit that records block run 33. Its figures come
+from partition run 12 and block run 33, both built by `make` in the main build folder; the
+records name each run's commit.
 
 * `trie_segment` is signed off. `signoff run signoff/trie_segment.toml --release` gave SIGNOFF
   PASS on run 12's frozen views (29 checks, runs/trie_segment/release.rst).
-* `fib_lookup` is not signed off. `signoff run signoff/fib_lookup.toml --record` on run 32 gave
+* `fib_lookup` is not signed off. `signoff run signoff/fib_lookup.toml --record` on run 33 gave
   SIGNOFF OPEN with 28 checks passed: timing, clocks, slew, power, drop and the DRC deck are met,
   and one item is open, the lvs `wells` item. It counts the n-wells that hold a transistor inside
   the four partitions (4 x 221 = 884) and judges them against the block's own taps only, while
   every one of them touches the partition's taps (runs/fib_lookup/wells_item.rst). It stands on a
   'tool:' pending row, and `make wells` stands in. The release run (`--release`) fails on that
   item alone (runs/fib_lookup/release.rst).
-* Flat timing with the one frozen partition in all four places meets every port group at SS
-  and FF. The block's own paths meet setup (+5.5 ps) and miss hold at FF by 1.0 ps on register
-  port inputs.
+* Flat timing with the one frozen partition in all four places passes (`make flat-timing`):
+  every port group and the block's own paths meet setup at SS (+9.3 ps) and hold at FF
+  (+2.9 ps).
 * `make signoff` from an empty build folder has not run to its end. The clock tree stage did not
   repeat exactly until it left out `optimize_mirroring` (runs/clean_build.rst, section Cause).
-  Run 32's clock tree was built with that step, so the current flow gives a layout of its own from
+  Run 33's clock tree was built with that step, so the current flow gives a layout of its own from
   the clock tree on, and that layout has not reached sign-off.
 
 ## Targets and results
 
-Figures come from block run 32 and partition run 12, built by `make` (block run 32 is run 29's
-layout, flow of commit b2bc6ed, taken through three ECO rounds by the flow of commit 6a22415 and
-a fourth by the flow of commit b06f9e9, and signed off with `--record`), and from the runs that
+Figures come from block run 33 and partition run 12, built by `make` (block run 33 is run 29's
+layout, flow of commit b2bc6ed, taken through three ECO rounds by the flow of commit 6a22415, a
+fourth by the flow of commit b06f9e9 and a fifth by the flow of the commit that records it, and
+signed off with `--record`), and from the runs that
 older rows name (runs/README.rst gathers them).
 Timing before routing uses estimated parasitics. Every memory arc rests on the memories'
 typical-only views, so memory paths are estimates at every stage.
@@ -49,17 +50,17 @@ typical-only views, so memory paths are estimates at every stage.
 | Throughput | 15 lookups in 16 cycles | 15.000 | runs/function/bench_and_mutants.rst |
 | Partition setup at SS, 1.0625 GHz, 5% OCV, 28 ps | slack at least 0 | +18.3 ps (routed, signed off, on the rebudget) | trie_segment run 12 |
 | Partition hold at FF, 8 ps | slack at least 0 | +26.8 ps (routed, signed off) | trie_segment run 12 |
-| Block setup at SS, routed, functional | slack at least 0 | met, +5.5 ps (a read-back select into `reg_rdata`); output setup met (+51.0 ps) | fib_lookup run 32, sign-off; runs/fib_lookup/eco_rounds.rst |
-| Block hold, routed | slack at least 0 | met at SS, TT and FF (+10.1 ps at FF) | fib_lookup run 32, sign-off |
-| Block detailed route | no violation | 0 (79.2 min at 12 threads), and 0 after each of four ECO rounds (777, 101, 68 and 91 nets rerouted in 58, 50, 41 and 45 min) | fib_lookup runs 29 to 32 |
-| Block DRC deck | no marker | passed (212 of 1,058 windows, as the deck samples) | fib_lookup run 32, sign-off |
-| Block clock tree | port skew at most 47 ps, clock slew at most 60 ps at TT | met: port skew 39.0 ps at SS, clock slew 35.6 ps at TT | fib_lookup run 32, sign-off; `make clock-report` |
-| Block slew | at most 320 ps | met (319.7 ps at SS); capacitance met | fib_lookup run 32, sign-off |
-| Block sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 28 checks pass, and lvs is open on the `wells` item's 'tool:' row; the release run (`--release`) fails on that item | fib_lookup run 32; runs/fib_lookup/wells_item.rst |
+| Block setup at SS, routed, functional | slack at least 0 | met, +9.3 ps (a read-back select into `reg_rdata`); output setup met (+48.2 ps) | fib_lookup run 33, sign-off; runs/fib_lookup/eco_rounds.rst |
+| Block hold, routed | slack at least 0 | met at SS, TT and FF (+10.1 ps at FF) | fib_lookup run 33, sign-off |
+| Block detailed route | no violation | 0 (79.2 min at 12 threads), and 0 after each of five ECO rounds (777, 101, 68, 91 and 59 nets rerouted in 58, 50, 41, 45 and 55 min) | fib_lookup runs 29 to 33 |
+| Block DRC deck | no marker | passed (212 of 1,058 windows, as the deck samples) | fib_lookup run 33, sign-off |
+| Block clock tree | port skew at most 47 ps, clock slew at most 60 ps at TT | met: port skew 39.0 ps at SS, clock slew 35.7 ps at TT | fib_lookup run 33, sign-off; `make clock-report` |
+| Block slew | at most 320 ps | met (319.6 ps at SS); capacitance met | fib_lookup run 33, sign-off |
+| Block sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 28 checks pass, and lvs is open on the `wells` item's 'tool:' row; the release run (`--release`) fails on that item | fib_lookup run 33; runs/fib_lookup/wells_item.rst |
 | Static IR drop, partition share | at most 0.5% | 0.256% VDD, 0.404% VSS | trie_segment run 8, sign-off ir passes on run 11 |
-| Static IR drop, block share | at most 2.5% | 1.83% VDD, 1.91% VSS (worst at `u_dst_lo`) | fib_lookup run 32, sign-off |
-| Block power, TT, workload | (recorded) | 142.4 mW | fib_lookup run 32, sign-off |
-| SLVT share | at most 32% of cells | partition 0.0% (routed), block 1.0% of its own cells and 0.3% with the four partitions (routed) | runs/targets/targets.rst; `make targets` on fib_lookup run 32 and trie_segment run 12 |
+| Static IR drop, block share | at most 2.5% | 1.83% VDD, 1.91% VSS (worst at `u_dst_lo`) | fib_lookup run 33, sign-off |
+| Block power, TT, workload | (recorded) | 142.4 mW | fib_lookup run 33, sign-off |
+| SLVT share | at most 32% of cells | partition 0.0% (routed), block 1.0% of its own cells and 0.3% with the four partitions (routed) | runs/targets/targets.rst; `make targets` on fib_lookup run 33 and trie_segment run 12 |
 | Partition utilization | 53% | 53.9% placed with scan, 56.3% routed (reported only) | trie_segment run 12, `make targets` |
 | Partition outline | about 2:1 | 168.048 x 83.160 um (2.02:1) | trie_segment run 4 |
 | Block outline | about 2:1 | 450.036 x 224.910 um (2.001:1) | runs/targets/targets.rst |
@@ -68,8 +69,8 @@ typical-only views, so memory paths are estimates at every stage.
 | Block's own cells (estimate 12,000) | estimate | 9,189 at synthesis, 12,058 placed, 16,384 routed | fib_lookup runs 18 and 21 |
 | Coverage | 90% of lines and branches | block 99.5% and 98.7%, partition 100% | runs/function/bench_and_mutants.rst |
 | Mutants | 26 of 30, 14 of 20 in control | block 28 and 18, partition 27 and 19 | runs/function/bench_and_mutants.rst |
-| Flat timing, four partitions, routed | every port group met | on the rebudget: every port group meets setup at SS (at least +43.3 ps, the hi instances' write bus) and hold at FF (at least +12.1 ps, `u_dst_hi` read-back); the block's own paths +5.5 ps of setup and -1.0 ps of hold. On the old budget (run 26): hold -13.2 ps, setup -40.1 ps | fib_lookup runs 32 and 26 (`make flat-timing`); tables in the specification, section Partition timing budget |
-| Scan shift through every chain | every chain shifts | both levels' routed netlists pass (5 of 5 runs: both levels shift, and three broken chains are caught) | fib_lookup run 32 (`make scan-check`); runs/scan/final_shift.rst |
+| Flat timing, four partitions, routed | every port group met | met on the rebudget: every port group meets setup at SS (at least +43.4 ps, the hi instances' write bus) and hold at FF (at least +12.1 ps, `u_dst_hi` read-back); the block's own paths +9.3 ps of setup and +2.9 ps of hold. On the old budget (run 26): hold -13.2 ps, setup -40.1 ps | fib_lookup runs 33 and 26 (`make flat-timing`); tables in the specification, section Partition timing budget |
+| Scan shift through every chain | every chain shifts | both levels' routed netlists pass (5 of 5 runs: both levels shift, and three broken chains are caught) | fib_lookup run 33 (`make scan-check`); runs/scan/final_shift.rst |
 
 ## Closed and open
 
@@ -141,6 +142,18 @@ check (5 of 5), the targets (9 passed, 1 reported) and `make handoff` pass; flat
 every port group and the block's own setup (+5.5 ps), and misses hold at FF by 1.0 ps on
 register port inputs (`reg_wdata[5]` into `u_update_unit.data_sample[5]`).
 
+Block run 33 takes run 32 through a fifth ECO round. The constraints count the input delays from
+the register that they pick near the mean clock arrival of the netlist that they are given. In the
+flat netlist, partitions included, that register is clocked 13.9 ps earlier at FF than in the
+block alone (352.8 against 366.7 ps), so the register port inputs that read +12.9 ps of hold in
+the block read -1.0 ps flat. The round gives every endpoint of an input port path under 20 ps
+of hold at FF a hold buffer (24 endpoints, each with over 50 ps of setup). Its full sign-off
+(`--record`) gave SIGNOFF OPEN with 28 checks passed and only the `wells` item open: setup
++9.3 ps at SS, hold +10.1 ps at FF, clock slew 35.7 ps at TT, port skew 39.0 ps at SS. Flat
+timing now passes (block setup +9.3 ps, hold +2.9 ps, every port group met), and the clock
+report, the scan shift (5 of 5), the four-state reset, the wells check (5 of 5), the targets
+(9 passed, 1 reported) and `make handoff` pass on it.
+
 The RTL is frozen at commit 6703b9a. The specification (section Outlines at RTL freeze) gives
 each level's outline. Any later RTL change needs a reason from a report, a review finding or a
 failing test, and is listed here. None has been made.
@@ -172,8 +185,9 @@ Closed:
   n-well taps of each level's own cells (tests/wells).
 * `make signoff` builds both levels to GDS, runs the full sign-off at both levels and then the
   own checks.
-* The block's setup, hold, slew, clock slew, port skew and output paths (run 32), after four ECO
+* The block's setup, hold, slew, clock slew, port skew and output paths (run 33), after five ECO
   rounds on the extracted parasitics.
+* Flat timing of the four instances of the frozen partition at SS and FF in both modes (run 33).
 * The clock tree stage repeats exactly (three runs byte for byte), since it no longer runs
   `optimize_mirroring` (runs/clean_build.rst, section Cause).
 * The hand-off views (`make handoff`), with the block abstract's clock pin marked as a clock
@@ -181,9 +195,9 @@ Closed:
   (doc/integration.rst).
 * The partition's release run (`--release`, SIGNOFF PASS).
 
-Open (block run 32, each with its pending row where sign-off judges it):
+Open (block run 33, each with its pending row where sign-off judges it):
 
-* Sign-off's lvs `wells` item reads 884 n-wells as untapped at the block on runs 29 to 32 (852 on
+* Sign-off's lvs `wells` item reads 884 n-wells as untapped at the block on runs 29 to 33 (852 on
   run 26; a 'tool:' pending row, tried again with signoff 1.6d). They are the n-wells that hold a
   transistor inside the four partitions, 221 an instance, which the item judges against the
   block's own taps only. Every one of them touches the partition's taps, and the partition passes
@@ -191,17 +205,11 @@ Open (block run 32, each with its pending row where sign-off judges it):
   block n-well read 814 (runs/fib_lookup/wells_item.rst). `make wells` stands in: every n-well of
   the block's own cells touches a block tap, and every n-well with a transistor touches a tap of
   its own level.
-* Flat timing: every port group meets setup and hold, and the block's own paths miss hold at FF by
-  1.0 ps on register port inputs, where sign-off of the block alone reads at least +10.1 ps. The
-  constraints count the input delays from the register that they pick near the mean clock
-  arrival of the netlist that they are given. In the flat netlist, partitions included, that
-  register is clocked at 352.8 ps at FF, against a block register mean of 388.9 ps, so the
-  register port inputs launch earlier in the flat run. The test stays as it is, and the miss is
-  listed.
 * `make signoff` from an empty build folder has not run to its end. The clock tree stage now
-  repeats exactly, but run 32 was built with the mirroring step in place, so the current flow
-  gives a layout of its own from the clock tree on. That layout reached detailed routing in a
-  separate build folder during this work, and its figures are not recorded.
+  repeats exactly, but run 33 was built with the mirroring step in place, so the current flow
+  gives a layout of its own from the clock tree on. That layout reached detailed routing without a
+  violation in a separate build folder (global route -144.1 ps against run 29's -326.3 ps), and
+  was stopped before its ECO rounds (runs/clean_build.rst).
 * The block's placement stage and the partition's still run `optimize_mirroring`. They repeated
   in the clean build, but the same kind of tie can occur there.
 * The ECO's detailed route re-examines the whole die (41 to 58 minutes a round). On run 26,
@@ -211,7 +219,7 @@ Open (block run 32, each with its pending row where sign-off judges it):
 * The floorplan's west column (11.9 um between the die edge and the partitions and the
   next-hop memory) carries every port net, the port registers and the register port, and is
   where global route is crowded. It is the cause behind the read-back detour, and the worst setup
-path (+5.5 ps) is still such a read-back word.
+path (+9.3 ps) is still such a read-back word.
 * The partition's routed utilization (56.3%) is outside the 53% +/- 2 window of the
   placed-design check, which applies to the placed database.
 * The locked limits give `cells = 44000` for the partition and `24000` for the block, twice the
@@ -244,8 +252,8 @@ with the partition's run record) and `fib_lookup/` (GDS with the four partitions
 abstract with the signal pins on the west edge, `clk` marked as the clock pin, M1 to M7
 obstructed and the supplies as M8 and M9 pins, Liberty at the three corners, each written in a
 session of its own without a driving cell, netlist, SPEF, the eight scan chains and both SDC
-files), then `MANIFEST.csv` with each file's size, SHA-256, level, run and commit. On run 32 it
-took 79 s. doc/integration.rst is the guide to these views for chip integration.
+files), then `MANIFEST.csv` with each file's size, SHA-256, level, run and commit. On run 33 it
+took 82 s. doc/integration.rst is the guide to these views for chip integration.
 The SDC files source `/opt/signoff/sdc.tcl` for their port budgets.
 
 The documents are in doc/: the specification (`doc/specification.rst`), the interface
