@@ -13,7 +13,7 @@ The trie segment `trie_segment` is a hardened partition placed four times in the
 
 ## Release 1.0
 
-Release 1.0 is the design and flow of the commit that records block run 33. Its figures come
+Release 1.0 is the design and flow of commit 1428e09, which records block run 33. Its figures come
 from partition run 12 and block run 33, both built by `make` in the main build folder; the
 records name each run's commit.
 
