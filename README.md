@@ -281,4 +281,4 @@ only Python's standard library.
 * the block's flow through detailed placement and its floorplan checks;
 * `signoff run --early` on the placed database of each level.
 
-A clean clone with an empty HOME passed in 264 s here on 15 cores (commit 7bb6393).
+A clean clone with an empty HOME passed in 296 s here on 15 cores (commit 1428e09).
