@@ -96,3 +96,17 @@ sign-off's.
 
 The fixed flow's global route reads 182 ps better setup than run 29's. Whether it keeps that
 lead after the ECO rounds is not known, since no round ran to its end in that folder.
+
+Its first ECO round was started again from the stored detailed route with the flow of commit
+45b1370. It read -106.6 ps of functional setup on the extracted parasitics (run 29: -143.5 ps
+after its detailed route, before its first round), repaired to +2.9 ps on estimates with 289
+buffers and 43 resized cells, and rerouted 655 nets. Its detailed route stopped twice with
+``DRT-1231`` on pins of cells that the round had not touched::
+
+   [ERROR DRT-1231] Pin u_key_ring.g_row\[8\].stored\[35\]$_DFF_P_/D does not have access point
+   [ERROR DRT-1231] Pin u_table_stage.column_39\[2\]$_DFF_P_/SI does not have access point
+
+The stage unrouted each named net and routed again, as it is written to do, and its third and
+last attempt was running when the work stopped (11 and 33 minutes for the first two). The
+one-site padding of new cells, which the ECO records name as the suspected cure for this
+error, did not prevent it here.
