@@ -214,8 +214,9 @@ Open (block run 33, each with its pending row where sign-off judges it):
   in the clean build, but the same kind of tie can occur there.
 * The ECO's detailed route re-examines the whole die (41 to 58 minutes a round). On run 26,
   before new cells kept the block's one-site padding, it stopped twice with `DRT-1231` and then
-  stayed at 474 spacing markers; the rounds since, with the padding, had neither. That the
-  padding is the cause is suspected, not shown.
+  stayed at 474 spacing markers; the main build's rounds since, with the padding, had neither.
+  The fixed flow's first round, with the padding, stopped twice with `DRT-1231` on untouched
+  pins (runs/clean_build.rst), so the padding is not the cure.
 * The floorplan's west column (11.9 um between the die edge and the partitions and the
   next-hop memory) carries every port net, the port registers and the register port, and is
   where global route is crowded. It is the cause behind the read-back detour, and the worst setup
