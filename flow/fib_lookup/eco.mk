@@ -10,7 +10,7 @@ FL_ECO_DIR := $(FL_BUILD_BACKEND)/eco
 $(FL)-eco: $(FL)-route-detail
 	@mkdir -p $(FL_BACKEND_REPORTS) $(FL_ECO_DIR)
 	@$(STAGE) --name $@ --stamp $(FL_BUILD_BACKEND)/7_eco.stamp --log $(FL_BACKEND_LOGS)/7_eco.log \
-	  --inputs $(FL_BACKEND_SCRIPTS) $(FL)/route_layers.tcl $(FL)/eco_extract.tcl $(FL)/eco.tcl \
+	  --inputs $(FL_BACKEND_SCRIPTS) $(FL)/route_layers.tcl $(FL)/eco_extract.tcl $(FL)/eco.tcl $(FL)/eco_access.py \
 	    $(FL_BUILD_BACKEND)/7_route.odb \
 	  --outputs $(FL_BUILD_BACKEND)/7_eco.odb -- \
 	  $(FL_BACKEND_ENV) SETUP_MARGIN_PS=$(FL_ECO_SETUP_MARGIN) INPUT=$(FL_BUILD_BACKEND)/7_route.odb \
@@ -32,7 +32,7 @@ FL_ECO2_ENV := ECO_CLOCK=1 HOLD_KEEPS_SETUP=1 CLOCK_ADVANCE_MARGIN_PS=10 CLOCK_A
 $(FL)-eco2: $(FL)-eco
 	@mkdir -p $(FL_BACKEND_REPORTS) $(FL_ECO2_DIR)
 	@$(STAGE) --name $@ --stamp $(FL_BUILD_BACKEND)/7_eco2.stamp --log $(FL_BACKEND_LOGS)/7_eco2.log \
-	  --inputs $(FL_BACKEND_SCRIPTS) $(FL)/route_layers.tcl $(FL)/eco_extract.tcl $(FL)/eco.tcl \
+	  --inputs $(FL_BACKEND_SCRIPTS) $(FL)/route_layers.tcl $(FL)/eco_extract.tcl $(FL)/eco.tcl $(FL)/eco_access.py \
 	    $(FL)/eco_clock.tcl $(FL_BUILD_BACKEND)/7_eco.odb \
 	  --outputs $(FL_BUILD_BACKEND)/7_eco2.odb -- \
 	  $(FL_BACKEND_ENV) $(FL_ECO2_ENV) SETUP_MARGIN_PS=$(FL_ECO_SETUP_MARGIN) \
@@ -60,7 +60,7 @@ FL_ECO3_SETUP_MARGIN := 20
 $(FL)-eco3: $(FL)-eco2
 	@mkdir -p $(FL_BACKEND_REPORTS) $(FL_ECO3_DIR)
 	@$(STAGE) --name $@ --stamp $(FL_BUILD_BACKEND)/7_eco3.stamp --log $(FL_BACKEND_LOGS)/7_eco3.log \
-	  --inputs $(FL_BACKEND_SCRIPTS) $(FL)/route_layers.tcl $(FL)/eco_extract.tcl $(FL)/eco.tcl \
+	  --inputs $(FL_BACKEND_SCRIPTS) $(FL)/route_layers.tcl $(FL)/eco_extract.tcl $(FL)/eco.tcl $(FL)/eco_access.py \
 	    $(FL)/eco_clock.tcl $(FL)/eco_slew.tcl $(FL_BUILD_BACKEND)/7_eco2.odb \
 	  --outputs $(FL_BUILD_BACKEND)/7_eco3.odb -- \
 	  $(FL_BACKEND_ENV) $(FL_ECO3_ENV) SETUP_MARGIN_PS=$(FL_ECO3_SETUP_MARGIN) \
@@ -87,7 +87,7 @@ FL_ECO4_ENV := ECO_LEAF=1 HOLD_KEEPS_SETUP=1 CLOCK_SLEW_GUARD_PS=58 CLOCK_LEAF_S
 $(FL)-eco4: $(FL)-eco3
 	@mkdir -p $(FL_BACKEND_REPORTS) $(FL_ECO4_DIR)
 	@$(STAGE) --name $@ --stamp $(FL_BUILD_BACKEND)/7_eco4.stamp --log $(FL_BACKEND_LOGS)/7_eco4.log \
-	  --inputs $(FL_BACKEND_SCRIPTS) $(FL)/route_layers.tcl $(FL)/eco_extract.tcl $(FL)/eco.tcl \
+	  --inputs $(FL_BACKEND_SCRIPTS) $(FL)/route_layers.tcl $(FL)/eco_extract.tcl $(FL)/eco.tcl $(FL)/eco_access.py \
 	    $(FL)/eco_leaf.tcl $(FL_BUILD_BACKEND)/7_eco3.odb \
 	  --outputs $(FL_BUILD_BACKEND)/7_eco4.odb -- \
 	  $(FL_BACKEND_ENV) $(FL_ECO4_ENV) SETUP_MARGIN_PS=$(FL_ECO3_SETUP_MARGIN) \
@@ -109,7 +109,7 @@ FL_ECO5_ENV := HOLD_KEEPS_SETUP=1 INPUT_HOLD_GUARD_PS=20 INPUT_HOLD_SETUP_PS=50
 $(FL)-eco5: $(FL)-eco4
 	@mkdir -p $(FL_BACKEND_REPORTS) $(FL_ECO5_DIR)
 	@$(STAGE) --name $@ --stamp $(FL_BUILD_BACKEND)/7_eco5.stamp --log $(FL_BACKEND_LOGS)/7_eco5.log \
-	  --inputs $(FL_BACKEND_SCRIPTS) $(FL)/route_layers.tcl $(FL)/eco_extract.tcl $(FL)/eco.tcl \
+	  --inputs $(FL_BACKEND_SCRIPTS) $(FL)/route_layers.tcl $(FL)/eco_extract.tcl $(FL)/eco.tcl $(FL)/eco_access.py \
 	    $(FL_BUILD_BACKEND)/7_eco4.odb \
 	  --outputs $(FL_BUILD_BACKEND)/7_eco5.odb -- \
 	  $(FL_BACKEND_ENV) $(FL_ECO5_ENV) SETUP_MARGIN_PS=$(FL_ECO3_SETUP_MARGIN) \

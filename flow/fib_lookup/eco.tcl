@@ -233,10 +233,9 @@ foreach inst [$block getInsts] {
   }
 }
 # The new cells keep the one-site padding on each side that every placement stage of the block
-# uses. Legalized without it, the ECO of block run 26 stopped twice with DRT-1231 (a pin
-# without an access point) on cells that it had not touched, u_tag_ring.g_row[2].stored[3] and
-# _12272_, after 8 and 90 minutes of routing. A new cell abutting a routed one changes that
-# cell's pin access, which is the suspected cause; it is not yet shown.
+# uses. Padding was first given here to cure the DRT-1231 stops of block run 26; the fixed
+# flow's first round stopped with it all the same, and the cause lay in the old wires
+# (eco_access.py below). The padding stays as the placement stages' own rule.
 set_placement_padding -global -left 1 -right 1
 set start [clock seconds]
 detailed_placement -max_displacement {1000 200}
@@ -319,9 +318,38 @@ close $listing
 puts [format "eco: %d cells resized, %d buffers inserted, %d cells removed, %d nets changed" \
   [llength $resized_cells] [llength $new_cells] $removed_cells [llength $changed_nets]]
 
+# Unroute the nets whose wire ends on a pin across a gcell line (eco_access.py)
+# The fixed flow's first round stopped twice with DRT-1231 (a pin without an access point) on
+# nets that it had not touched: net5941 ends its M2 wire at x = 127680, a gcell line, inside
+# the D pin of u_key_ring.g_row[8].stored[35], whose access point lies 21 nm east of it, and
+# _01225_ does the same at x = 340290 on the SI pin of u_table_stage.column_39[2]. The script
+# lists such nets from the input database; routed again from their guides, they end on an
+# access point.
+set access_list $report_dir/access_nets.txt
+exec [info nameofexecutable] -python -exit $flow_dir/eco_access.py $::env(INPUT) $access_list \
+  >@ stdout 2>@ stderr
+set boundary_nets 0
+set source [open $access_list]
+foreach line [split [read $source] "\n"] {
+  if { $line eq "" } {
+    continue
+  }
+  set net [$block findNet [lindex [split $line " "] 0]]
+  if { $net eq "NULL" } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+    incr boundary_nets
+  }
+}
+close $source
+puts "eco: $boundary_nets nets unrouted for a wire end on a pin across a gcell line"
+
 # Detailed route, the other nets keeping their wires
-# The router stopped with DRT-1231 (a pin without an access point) on nets the ECO had not
-# touched. Those nets are unrouted too and the route runs again.
+# Should the router still stop with DRT-1231, the net of the pin that it names is unrouted
+# too and the route runs again, three times at most.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set access_nets 0
 for { set attempt 1 } { 1 } { incr attempt } {
@@ -361,6 +389,7 @@ puts $summary "resized [llength $resized_cells]"
 puts $summary "inserted [llength $new_cells]"
 puts $summary "removed $removed_cells"
 puts $summary "changed_nets [llength $changed_nets]"
+puts $summary "boundary_nets $boundary_nets"
 puts $summary "access_nets $access_nets"
 puts $summary "violations $markers"
 close $summary
