@@ -110,3 +110,73 @@ The stage unrouted each named net and routed again, as it is written to do, and 
 last attempt was running when the work stopped (11 and 33 minutes for the first two). The
 one-site padding of new cells, which the ECO records name as the suspected cure for this
 error, did not prevent it here.
+
+Cause of the DRT-1231 stops
+---------------------------
+
+The stops were read on the fixed flow's stored detailed route (``7_route.odb``) with a probe
+script in openroad's Python, and against the router's source (``FlexDR_init.cpp``,
+``initNet_term_helper``). The router gives ``DRT-1231`` when none of a pin's access points lies
+inside the route box of the window that is working on the pin's net. In an incremental route
+(the ECO's ``detailed_route`` on a routed database) the window finds the pins of a net that is
+already routed through the points where the net's wire ends on them, not through its guides.
+The router splits wires at the edges of its windows, and those edges lie on gcell lines
+(``GCELLGRID`` step 570 database units, 789 by 394 gcells here).
+
+Both pins that stopped the first round are of that kind:
+
+* net ``net5941``: its M2 wire ends at x = 127,680 (570 x 224, a gcell line) inside the D pin of
+  ``u_key_ring.g_row[8].stored[35]`` (an SDFHx1; pin box x 127,670 to 127,822, y 34,126 to
+  34,184). The pin's preferred access point is at (127,701, 34,137), 21 units east of the line.
+  A window whose east edge is that line touches the pin through the wire's end and holds none of
+  its access points.
+* net ``_01225_``: its wire ends at x = 340,290 (570 x 597) on the SI pin of
+  ``u_table_stage.column_39[2]`` (points at y = 44,388, 44,397 and 44,406).
+
+The full route never meets this, since it opens its first windows before any wire exists. The
+one-site padding of new cells cannot prevent it, since the pins are on cells that the round does
+not move.
+
+The fix (commit 797c027): ``flow/fib_lookup/eco_access.py`` lists, on the database that the
+round starts from, every net whose routed wire has a segment end or a via on a gcell line inside
+a pin shape of the same net that reaches over that line. ``eco.tcl`` destroys those nets' wires
+before the detailed route, so that they are routed again from their guides and access points,
+and writes the count to the round's summary. The retry on a named pin stays as a fallback. The
+script fails on a database without a gcell grid (the placed database: exit code 1) and on a
+missing file (exit code 134).
+
+.. list-table:: Nets that the script lists
+   :header-rows: 1
+
+   * - Database
+     - Routed nets
+     - Nets listed (points)
+   * - Fixed flow, ``7_route.odb``
+     - 17,077
+     - 45 (83), among them ``net5941`` and ``_01225_``
+   * - Main build, run 29's ``7_route.odb``
+     - (not counted)
+     - 44
+   * - Main build, the results of the five ECO rounds (runs 29 to 33)
+     - (not counted)
+     - 43 each
+
+The main build's rounds did not stop on their 43 or 44 nets, so the list is wider than what
+stops a round: a stop also needs a window whose edge is that gcell line, on the side of the pin
+without an access point, while it works on that net. Unrouting the listed nets costs the route
+of about 45 nets a round.
+
+The fixed flow's first round with the fix unrouted 42 nets (45 listed, 3 of them among the
+round's own changed nets) and was 30% through the first iteration of its detailed route, at
+1,024 markers, when the machine that ran it was shut down. Whether the fix holds through a whole
+round is shown by the clean build below.
+
+Repeats on the same input
+-------------------------
+
+On the previous machine, each of these stages ran a second time from the stored input at 4
+threads and gave the same database byte for byte: the block's global placement
+(``3_place_global.odb``, 48 s) and its detailed placement (``4_place_detail.odb``, 34 s), and
+the partition from synthesis to its views (``4_place_detail.odb``, ``5_cts.odb``,
+``7_route.odb``, ``final.odb``, ``final.gds``, ``final.v`` and the LEF abstract). The placement
+stages that still run ``optimize_mirroring`` repeated in every run so far.
