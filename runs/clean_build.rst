@@ -166,8 +166,8 @@ stops a round: a stop also needs a window whose edge is that gcell line, on the 
 without an access point, while it works on that net. Unrouting the listed nets costs the route
 of about 45 nets a round.
 
-The fixed flow's first round with the fix unrouted 42 nets (45 listed, 3 of them among the
-round's own changed nets) and was 30% through the first iteration of its detailed route, at
+The fixed flow's first round with the fix unrouted 42 nets (of the 45 listed, the other 3 had
+no wire left after the round's own changes or no longer existed) and was 30% through the first iteration of its detailed route, at
 1,024 markers, when the machine that ran it was shut down. Whether the fix holds through a whole
 round is shown by the clean build below.
 
