@@ -212,11 +212,13 @@ Open (block run 33, each with its pending row where sign-off judges it):
   was stopped before its ECO rounds (runs/clean_build.rst).
 * The block's placement stage and the partition's still run `optimize_mirroring`. They repeated
   in the clean build, but the same kind of tie can occur there.
-* The ECO's detailed route re-examines the whole die (41 to 58 minutes a round). On run 26,
-  before new cells kept the block's one-site padding, it stopped twice with `DRT-1231` and then
-  stayed at 474 spacing markers; the main build's rounds since, with the padding, had neither.
-  The fixed flow's first round, with the padding, stopped twice with `DRT-1231` on untouched
-  pins (runs/clean_build.rst), so the padding is not the cure.
+* The ECO's detailed route re-examines the whole die (41 to 58 minutes a round). Its
+  `DRT-1231` stops (run 26, and twice in the fixed flow's first round, on pins that the round had
+  not touched) come from a routed wire that ends on a gcell line inside a pin that spans the
+  line, with the pin's access points on the other side (runs/clean_build.rst, section Cause of
+  the DRT-1231 stops). The ECO now unroutes such nets before its detailed route
+  (flow/fib_lookup/eco_access.py, 42 to 45 nets a round). No round with that fix has yet run to
+  its end.
 * The floorplan's west column (11.9 um between the die edge and the partitions and the
   next-hop memory) carries every port net, the port registers and the register port, and is
   where global route is crowded. It is the cause behind the read-back detour, and the worst setup
