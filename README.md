@@ -227,8 +227,14 @@ path (+9.3 ps) is still such a read-back word.
   placed-design check, which applies to the placed database.
 * The locked limits give `cells = 44000` for the partition and `24000` for the block, twice the
   requirements' estimates of 22,000 and 12,000. The size check passes either way.
-* The probe with the kit's own M4 and V4 rules on the partition stream (M4.S.3/S.4/S.5 and
-  V4.M5.AUX.2 markers) is not analysed.
+* The kit deck's own M4 and V4 rule sections, run flat over the partition stream as a probe
+  outside sign-off, give 8 M4.S.3, 2 M4.S.4, 394 M4.S.5 and 41,190 V4.M5.AUX.2 markers (clean
+  build's stream). The same sections on stock flow output (the stock flow on the partition's
+  RTL, and gcd) give markers of the same kinds. V4.M5.AUX.2 flags every V4 cut of the supply
+  grid and none of the router's, M4.S.5 lies on router shapes at about the stock rate, and
+  M4.S.3 and S.4 lie at five off-track grid via pads. The partition's wider M5 straps (0.312 um)
+  raise the V4 count from 14,986 on the stock grid to 41,190 (runs/trie_segment/m4_probe.rst).
+  Whether these rules bind is not known, and they were not repaired.
 * Four mutants survive at the partition and four at the block; none changes what a port shows
   in the specified modes (runs/function/bench_and_mutants.rst, section Survivors).
 
