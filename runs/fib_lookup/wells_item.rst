@@ -68,3 +68,14 @@ touches a tap of its own level. The item stays open on its 'tool:' row in signof
 this explanation. ``make wells`` stands in and now also runs the count by level on the block's
 stream, which fails (status 1) on a copy of the stream with the block's taps left of x = 100 um
 removed.
+
+The item was tried again with signoff 1.6d on the clean build's block, a layout of its own (the
+fixed flow's detailed route taken straight to its final stage and stream, ``FL_ECO=0``, in a
+folder of its own; not a sign-off layout). ``signoff run signoff/fib_lookup.toml --only lvs``
+read the same count in 244 s, 6 of the 7 lvs items passing::
+
+   OPEN  lvs          6 of 7 items passed, 244 s
+           fail wells: 884 n-wells reach no tap (fill every row): 266.136,167.94 um, ...
+
+The count does not follow the block's layout, which is new from the clock tree on, and stays
+4 x 221, the partition's n-wells that hold a transistor.
