@@ -180,3 +180,55 @@ threads and gave the same database byte for byte: the block's global placement
 the partition from synthesis to its views (``4_place_detail.odb``, ``5_cts.odb``,
 ``7_route.odb``, ``final.odb``, ``final.gds``, ``final.v`` and the LEF abstract). The placement
 stages that still run ``optimize_mirroring`` repeated in every run so far.
+
+Build from an empty folder on a new machine
+-------------------------------------------
+
+The flow of commit 797c027 ran from an empty build folder on a clean clone, on a machine that
+had none of the earlier build folders::
+
+   make -C flow -j3 THREADS=4 trie_segment-views trie_segment-gds
+   make -C flow THREADS=4 fib_lookup-gds
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Minutes
+     - Result
+   * - Partition, synthesis to views and GDS
+     - 34.2 (detailed route 29.9)
+     - ``flow/handoff/check_frozen.py`` against the partition's run record: PASS, the seven
+       frozen views as recorded (GDS and SPEF but for their write dates)
+   * - Block synthesis to detailed placement
+     - 1.7
+     - ``3_place_global.odb`` and ``4_place_detail.odb`` identical to the main build's
+   * - Block clock tree
+     - 8.6
+     - sha256 e33b0dfe..., as in the three earlier runs of the fixed stage
+   * - Block global route
+     - 27.0
+     - -144.1 ps of functional setup at SS and -26.4 ps of hold at FF after repair, 15,869
+       cells, as in the fixed flow's earlier folder
+   * - Block detailed route (12 threads)
+     - 90.2
+     - 0 violations after 13 iterations (9,051, 1,301, 870, 76, 14, 13, 13, 1, 1, 1, 1, 1, 0)
+   * - First ECO round (12 threads)
+     - 60.2 (detailed route 58.4)
+     - 0 violations, no ``DRT-1231`` stop
+   * - Second ECO round
+     - running when this record was written
+     -
+
+The first round read -106.6 ps of functional setup at SS and -20.5 ps of hold at FF on the
+extracted parasitics, repaired to +2.9 ps and +10.0 ps on estimates with 289 buffers and 43
+resized cells, as before, and changed 655 nets. ``eco_access.py`` listed 45 nets and the round
+unrouted 42 of them. Its detailed route went through all eight iterations without a stop
+(3,320, 623, 600, 19, 7, 2, 2 and 0 violations). The round's result, extracted at the start of
+the second round, reads -85.8 ps of functional setup at SS (endpoint in
+``u_key_ring.g_row[16]``) and -2.8 ps of hold at FF. The main build's first round left run 29
+at -32.8 ps of setup and -3.9 ps of hold, so the fixed flow's lead at global route is gone after
+its first round. The later rounds were written for run 29's misses and have not yet run on
+this layout.
+
+The lvs ``wells`` item read 884 on this layout too (runs/fib_lookup/wells_item.rst).
