@@ -226,9 +226,9 @@ resized cells, as before, and changed 655 nets. ``eco_access.py`` listed 45 nets
 unrouted 42 of them. Its detailed route went through all eight iterations without a stop
 (3,320, 623, 600, 19, 7, 2, 2 and 0 violations). The round's result, extracted at the start of
 the second round, reads -85.8 ps of functional setup at SS (endpoint in
-``u_key_ring.g_row[16]``) and -2.8 ps of hold at FF. The main build's first round left run 29
-at -32.8 ps of setup and -3.9 ps of hold, so the fixed flow's lead at global route is gone after
-its first round. The later rounds were written for run 29's misses and have not yet run on
+``u_key_ring.g_row[16]``) and -2.8 ps of hold at FF. Run 29, the main build's first round, read
+-32.8 ps of setup and -3.9 ps of hold in sign-off. The two figures come from different
+extractions, but the fixed flow's lead at global route does not show after its first round. The later rounds were written for run 29's misses and have not yet run on
 this layout.
 
 The lvs ``wells`` item read 884 on this layout too (runs/fib_lookup/wells_item.rst).
