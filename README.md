@@ -32,7 +32,10 @@ records name each run's commit.
 * `make signoff` from an empty build folder has not run to its end. The clock tree stage did not
   repeat exactly until it left out `optimize_mirroring` (runs/clean_build.rst, section Cause).
   Run 33's clock tree was built with that step, so the current flow gives a layout of its own from
-  the clock tree on, and that layout has not reached sign-off.
+  the clock tree on, and that layout has not reached sign-off. On a new machine, the current flow
+  from an empty folder gave the partition's frozen views, repeated the block through global route,
+  and took its first ECO round through detailed route without a violation
+  (runs/clean_build.rst, section Build from an empty folder on a new machine).
 
 ## Targets and results
 
@@ -188,7 +191,7 @@ Closed:
 * The block's setup, hold, slew, clock slew, port skew and output paths (run 33), after five ECO
   rounds on the extracted parasitics.
 * Flat timing of the four instances of the frozen partition at SS and FF in both modes (run 33).
-* The clock tree stage repeats exactly (three runs byte for byte), since it no longer runs
+* The clock tree stage repeats exactly (four runs byte for byte, on two machines), since it no longer runs
   `optimize_mirroring` (runs/clean_build.rst, section Cause).
 * The hand-off views (`make handoff`), with the block abstract's clock pin marked as a clock
   and the frozen partition checked against its record, and the integration notes
@@ -207,11 +210,15 @@ Open (block run 33, each with its pending row where sign-off judges it):
   its own level.
 * `make signoff` from an empty build folder has not run to its end. The clock tree stage now
   repeats exactly, but run 33 was built with the mirroring step in place, so the current flow
-  gives a layout of its own from the clock tree on. That layout reached detailed routing without a
-  violation in a separate build folder (global route -144.1 ps against run 29's -326.3 ps), and
-  was stopped before its ECO rounds (runs/clean_build.rst).
+  gives a layout of its own from the clock tree on. From an empty folder on a new machine, that
+  layout reached detailed route without a violation (global route -144.1 ps against run 29's
+  -326.3 ps), and its first ECO round routed clean, but left -85.8 ps of functional setup on the
+  flow's extraction (run 29 after its first round: -32.8 ps in sign-off). Its later rounds and
+  sign-off have not run (runs/clean_build.rst). The whole build takes about seven hours
+  (partition 34 minutes, block to detailed route 128 minutes, then about an hour for each of
+  the five ECO rounds), more than one working session, so it is carried on from its stamps.
 * The block's placement stage and the partition's still run `optimize_mirroring`. They repeated
-  in the clean build, but the same kind of tie can occur there.
+  in every rebuild so far, on two machines, but the same kind of tie can occur there.
 * The ECO's detailed route re-examines the whole die (41 to 58 minutes a round). Its
   `DRT-1231` stops (run 26, and twice in the fixed flow's first round, on pins that the round had
   not touched) come from a routed wire that ends on a gcell line inside a pin that spans the
@@ -290,4 +297,4 @@ only Python's standard library.
 * the block's flow through detailed placement and its floorplan checks;
 * `signoff run --early` on the placed database of each level.
 
-A clean clone with an empty HOME passed in 296 s here on 15 cores (commit 1428e09).
+A clean clone with an empty HOME passed in 293 s here on 15 cores (commit 5328f00).
