@@ -228,7 +228,17 @@ unrouted 42 of them. Its detailed route went through all eight iterations withou
 the second round, reads -85.8 ps of functional setup at SS (endpoint in
 ``u_key_ring.g_row[16]``) and -2.8 ps of hold at FF. Run 29, the main build's first round, read
 -32.8 ps of setup and -3.9 ps of hold in sign-off. The two figures come from different
-extractions, but the fixed flow's lead at global route does not show after its first round. The later rounds were written for run 29's misses and have not yet run on
-this layout.
+extractions, but the fixed flow's lead at global route does not show after its first round. The later rounds were written for run 29's misses.
+
+The -85.8 ps path runs from ``u_key_ring.g_row[16].stored[5]`` to ``scan_out[6]`` through six
+buffers, five of them put in by repair on placement estimates. One of their nets, ``net6238``
+from ``wire6238`` at (98.0, 44.3) um to ``wire6237`` at (67.1, 132.0) um, spans 119 um but was
+routed over 301 um (M4 115.5, M5 77.5, M3 42.6, M7 35.4, M6 22.5, M2 8.0 um), so it carries
+52.1 fF and gives 484 ps of slew and 162 ps of wire delay at SS (read with ``report_checks`` on
+the round's database and the second round's extraction, in a session of its own). The next
+three endpoints are read-back words into ``u_update_unit.reg_rdata`` (-13.3, -7.6 and -0.7 ps).
+The second round sees those nets extracted: it moved 7 clock pins, upsized 2 port clock
+buffers, and repaired to +14.0 ps on its estimates with 38 buffers and 13 resized cells
+(106 nets changed).
 
 The lvs ``wells`` item read 884 on this layout too (runs/fib_lookup/wells_item.rst).
