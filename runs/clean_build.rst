@@ -216,7 +216,10 @@ had none of the earlier build folders::
    * - First ECO round (12 threads)
      - 60.2 (detailed route 58.4)
      - 0 violations, no ``DRT-1231`` stop
-   * - Second ECO round
+   * - Second ECO round (12 threads)
+     - 52.2 (detailed route 50.0)
+     - 0 violations (1,212, 308, 293, 3, 0), 40 nets unrouted by ``eco_access.py``, no stop
+   * - Third ECO round
      - running when this record was written
      -
 
@@ -242,3 +245,10 @@ buffers, and repaired to +14.0 ps on its estimates with 38 buffers and 13 resize
 (106 nets changed).
 
 The lvs ``wells`` item read 884 on this layout too (runs/fib_lookup/wells_item.rst).
+
+The second round's result, extracted at the start of the third, reads -15.9 ps of functional
+setup at SS (the same ``scan_out[6]`` launch, now moved up its clock branch) and -2.7 ps of
+hold at FF. The third round's own slew check still finds the first round's detoured net
+(``wire6237/A``, 489.6 ps, routed 88.3 by 121.4 um for a span of 31.3 by 87.8 um) and puts a
+repeater on it. The third to fifth rounds, the final stage and sign-off had not run when this
+record was written, so the clean build has no sign-off figure yet.

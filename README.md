@@ -34,7 +34,7 @@ records name each run's commit.
   Run 33's clock tree was built with that step, so the current flow gives a layout of its own from
   the clock tree on, and that layout has not reached sign-off. On a new machine, the current flow
   from an empty folder gave the partition's frozen views, repeated the block through global route,
-  and took its first ECO round through detailed route without a violation
+  and took its first two ECO rounds through detailed route without a violation
   (runs/clean_build.rst, section Build from an empty folder on a new machine).
 
 ## Targets and results
@@ -212,9 +212,9 @@ Open (block run 33, each with its pending row where sign-off judges it):
   repeats exactly, but run 33 was built with the mirroring step in place, so the current flow
   gives a layout of its own from the clock tree on. From an empty folder on a new machine, that
   layout reached detailed route without a violation (global route -144.1 ps against run 29's
-  -326.3 ps), and its first ECO round routed clean, but left -85.8 ps of functional setup on the
-  flow's extraction (run 29 after its first round: -32.8 ps in sign-off). Its later rounds and
-  sign-off have not run (runs/clean_build.rst). The whole build takes about seven hours
+  -326.3 ps), and its first two ECO rounds routed clean without a `DRT-1231` stop, leaving -85.8 and then
+  -15.9 ps of functional setup on the flow's extraction (run 29 after its first round: -32.8 ps
+  in sign-off). Its last three rounds and sign-off have not run (runs/clean_build.rst). The whole build takes about seven hours
   (partition 34 minutes, block to detailed route 128 minutes, then about an hour for each of
   the five ECO rounds), more than one working session, so it is carried on from its stamps.
 * The block's placement stage and the partition's still run `optimize_mirroring`. They repeated
@@ -224,8 +224,8 @@ Open (block run 33, each with its pending row where sign-off judges it):
   not touched) come from a routed wire that ends on a gcell line inside a pin that spans the
   line, with the pin's access points on the other side (runs/clean_build.rst, section Cause of
   the DRT-1231 stops). The ECO now unroutes such nets before its detailed route
-  (flow/fib_lookup/eco_access.py, 42 to 45 nets a round). No round with that fix has yet run to
-  its end.
+  (flow/fib_lookup/eco_access.py, 40 to 45 nets a round). The clean build's first two rounds
+  ran through with it, without a stop; the later three have not yet run with it.
 * The floorplan's west column (11.9 um between the die edge and the partitions and the
   next-hop memory) carries every port net, the port registers and the register port, and is
   where global route is crowded. It is the cause behind the read-back detour, and the worst setup
