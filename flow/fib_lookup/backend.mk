@@ -50,7 +50,9 @@ $(FL)-route-global: $(FL)-cts
 
 # Detailed route, on a thread count of its own since it takes most of the flow's time, and
 # with its output line-buffered so that its progress can be read in the log
-FL_ROUTE_THREADS := 12
+# The ECO rounds route on the same count. Fourteen threads leave one core of the fifteen for
+# the session; the router repeats exactly only at a fixed count.
+FL_ROUTE_THREADS := 14
 $(FL)-route-detail: $(FL)-route-global
 	@$(STAGE) --name $@ --stamp $(FL_BUILD_BACKEND)/7_route.stamp --log $(FL_BACKEND_LOGS)/7_route.log \
 	  --inputs $(FL_SCRIPTS) $(FL)/route_detail.tcl $(FL_BUILD_BACKEND)/6_route_global.odb \
@@ -60,11 +62,11 @@ $(FL)-route-detail: $(FL)-route-global
 	  stdbuf -oL -eL openroad -no_splash -no_init -exit -threads $(FL_ROUTE_THREADS) $(FL)/route_detail.tcl
 
 # Fill, final database, DEF, netlists and extracted parasitics
-# The final stage reads the last timing ECO round's database (FL_ECO, 1 to 5), or with
+# The final stage reads the last timing ECO round's database (FL_ECO, 1 to 3), or with
 # FL_ECO=0 the detailed route's, for a run that has to stop earlier.
-FL_ECO ?= 5
-FL_FINAL_ODB := $(if $(filter 0,$(FL_ECO)),,$(word $(FL_ECO),7_eco.odb 7_eco2.odb 7_eco3.odb 7_eco4.odb 7_eco5.odb))
-FL_FINAL_STAGE := $(if $(filter 0,$(FL_ECO)),,$(word $(FL_ECO),eco eco2 eco3 eco4 eco5))
+FL_ECO ?= 3
+FL_FINAL_ODB := $(if $(filter 0,$(FL_ECO)),,$(word $(FL_ECO),7_eco.odb 7_eco2.odb 7_eco3.odb))
+FL_FINAL_STAGE := $(if $(filter 0,$(FL_ECO)),,$(word $(FL_ECO),eco eco2 eco3))
 FL_FINAL_INPUT := $(FL_BUILD_BACKEND)/$(if $(FL_FINAL_ODB),$(FL_FINAL_ODB),7_route.odb)
 FL_FINAL_AFTER := $(FL)-$(if $(FL_FINAL_STAGE),$(FL_FINAL_STAGE),route-detail)
 FL_FINAL_FILES := $(addprefix $(FL_BUILD_BACKEND)/,final.odb final.def final.v final_logic.v final.spef)

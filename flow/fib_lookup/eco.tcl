@@ -80,18 +80,27 @@ if { ![grt::have_routes] } {
 }
 global_route -start_incremental
 
-# Move clock pins and widen long slew violators in later rounds only
-if { [info exists ::env(ECO_CLOCK)] && $::env(ECO_CLOCK) } {
+# Move clock pins in the second round, and put repeaters on detoured slew violators in the
+# first two rounds
+# The slew step runs after the clock moves where both are set. In the first round it finds
+# the detours of the detailed route; in the second those of the first round's new nets, which
+# the first round timed on placement estimates (the clean build's net6238: 119 um of span,
+# 301 um of route, 484 ps of slew).
+set eco_clock [expr { [info exists ::env(ECO_CLOCK)] && $::env(ECO_CLOCK) }]
+set eco_wide [expr { [info exists ::env(ECO_WIDE)] && $::env(ECO_WIDE) }]
+if { $eco_clock } {
   source $flow_dir/eco_clock.tcl
-  if { [info exists ::env(ECO_WIDE)] && $::env(ECO_WIDE) } {
-    source $flow_dir/eco_slew.tcl
-  }
-  puts "eco: after the clock moves, on the extracted parasitics of the other nets"
+}
+if { $eco_wide } {
+  source $flow_dir/eco_slew.tcl
+}
+if { $eco_clock || $eco_wide } {
+  puts "eco: after the clock moves and repeaters, on the extracted parasitics of the other nets"
   report_corner_slacks
   report_functional_setup
 }
 
-# Give far clock pins their own leaf and slow launches a buffer from the fourth round on
+# Give far clock pins their own leaf and slow launches a buffer in the third round
 if { [info exists ::env(ECO_LEAF)] && $::env(ECO_LEAF) } {
   source $flow_dir/eco_leaf.tcl
   puts "eco: after the new leaves and launch buffers, on the extracted parasitics of the other nets"
@@ -159,7 +168,7 @@ for { set round 1 } { $round <= 3 } { incr round } {
   }
 }
 
-# Hold the paths from input ports to a guard of their own from the fifth round on
+# Hold the paths from input ports to a guard of their own in the third round
 # Flat timing counts the input delays from a register that the constraints pick among every
 # register of the netlist, partitions included, and in run 32 that register was clocked
 # 13.9 ps earlier at FF than in the block alone: the register port inputs missed hold by

@@ -1,6 +1,6 @@
 # Block ECO leaves and launch buffers
 
-# Sourced by eco.tcl from the fourth round on, after the extracted parasitics are read and
+# Sourced by eco.tcl in the third round, after the extracted parasitics are read and
 # before any repair.
 
 proc leaf_centre { iterms } {

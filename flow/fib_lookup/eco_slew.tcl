@@ -1,7 +1,7 @@
 # Block ECO repeaters for detoured nets
 
-# Sourced by eco.tcl in the third round, after the extracted parasitics are read and before
-# any repair.
+# Sourced by eco.tcl in the first and second rounds, after the extracted parasitics are read
+# and before any repair.
 
 # Put a repeater where a detoured slew violator turns away
 # Run 30 left two read-back words over the limit (450.7 ps at SS). Each runs 88 um from a
