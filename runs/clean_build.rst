@@ -252,3 +252,54 @@ hold at FF. The third round's own slew check still finds the first round's detou
 (``wire6237/A``, 489.6 ps, routed 88.3 by 121.4 um for a span of 31.3 by 87.8 um) and puts a
 repeater on it. The third to fifth rounds, the final stage and sign-off had not run when this
 record was written, so the clean build has no sign-off figure yet.
+
+Three ECO rounds from an empty folder
+-------------------------------------
+
+The build of the previous section took about 7 hours, more than a working session: five ECO
+rounds of about an hour each, since each round's detailed route passes over the whole die
+(in an incremental route the router's first iteration still opens every window of the die,
+and only the nets without wires are routed again in it). Its build folder was lost with the
+machine before the third round ended. The flow of commit 64f6594 keeps every step of the
+five rounds in three (``flow/fib_lookup/eco.mk``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Steps
+     - Former round
+   * - 1
+     - repair on the extracted parasitics, as before, and the slew step (a repeater where a
+       slew violator's route detours more than 40 um from its span)
+     - first, with the third's slew step
+   * - 2
+     - clock moves under the 58 ps clock slew guard, the slew step, setup aimed 20 ps above zero
+     - third (the second without its guard)
+   * - 3
+     - leaf buffers for far clock pins, launch buffers, the input hold guard at FF
+     - fourth and fifth
+
+The detailed route and the rounds now run at 14 threads (12 and 10 before). The flow ran on
+another new machine from an empty build folder, on the checkout itself (``build`` linked to an
+empty folder)::
+
+   make -C flow -j3 THREADS=4 trie_segment-views trie_segment-gds
+   make -C flow THREADS=4 fib_lookup-gds
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Minutes
+     - Result
+   * - Partition, synthesis to views and GDS
+     - 66 (detailed route 57.6)
+     - ``check_frozen.py``: PASS, the seven frozen views as recorded. The route took 35
+       iterations to its last marker (3,053, 508, 475, 40, 5, 5, 1, ... 0); the previous
+       machine took 29.9 minutes for the same result, so this machine runs the router about
+       1.9 times slower.
+   * - Partition sign-off, ``signoff run signoff/trie_segment.toml -j 6 --record``
+     - 12
+     - SIGNOFF PASS, 28 checks passed, setup +18.3 ps, hold +26.8 ps; runs/signoff.csv
+       unchanged, since every recorded figure came out as before
