@@ -78,12 +78,20 @@ targets:
 	bash tests/targets/run.sh --bench $(OUT)/fib_lookup/bench/run.test=workload.log
 
 # Every level from the RTL to GDS, the full sign-off at both levels, then the own checks.
-# Every step runs even after a failure, and the target fails if any step failed.
-signoff: layout
+# Every step runs even after a failure, and the target fails if any step failed. The
+# partition's sign-off runs while the block is built on its views, and its verdict is printed
+# when the block's layout ends; the block's sign-off reads the partition's report.
+SIGNOFF_PARTITION_CORES ?= 6
+signoff:
+	@mkdir -p $(OUT)
 	@status=0; \
-	for config in trie_segment fib_lookup; do \
-	  signoff run signoff/$$config.toml -j $(SIGNOFF_CORES) --out $(OUT)/$$config || status=1; \
-	done; \
+	$(MAKE) -C flow THREADS=$(THREADS) trie_segment-views trie_segment-gds || status=1; \
+	signoff run signoff/trie_segment.toml -j $(SIGNOFF_PARTITION_CORES) --out $(OUT)/trie_segment \
+	  > $(OUT)/trie_segment.log 2>&1 & partition=$$!; \
+	$(MAKE) -C flow THREADS=$(THREADS) fib_lookup-gds || status=1; \
+	wait $$partition || status=1; \
+	cat $(OUT)/trie_segment.log; \
+	signoff run signoff/fib_lookup.toml -j $(SIGNOFF_CORES) --out $(OUT)/fib_lookup || status=1; \
 	for check in targets xcheck scan-check flat-timing wells; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
