@@ -303,3 +303,36 @@ empty folder)::
      - 12
      - SIGNOFF PASS, 28 checks passed, setup +18.3 ps, hold +26.8 ps; runs/signoff.csv
        unchanged, since every recorded figure came out as before
+
+What an incremental detailed route costs
+----------------------------------------
+
+A probe measured it on the partition, whose full route's iterations are known from the run
+above. An openroad session at 4 threads read the partition's ``7_route.odb``, destroyed the
+wires of every 400th signal net (28 of 11,222) and ran ``detailed_route -verbose 1`` on M2 to
+M6, the partition's layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Full route (partition flow)
+     - 28 nets unrouted (probe)
+   * - Pin access
+     - 1.2 min
+     - 1.5 min
+   * - Iteration 0
+     - 8.5 min, 3,053 markers
+     - 7.9 min, 96 markers
+   * - Iteration 1
+     - 11.2 min, 508 markers
+     - 7.6 min, 86 markers
+   * - Iteration 2
+     - 5.9 min, 475 markers
+     - 1.3 min, 86 markers
+
+The probe was stopped in its fourth iteration. With 0.25% of the nets to route, the first two
+iterations still took 93% and 68% of the full route's: every window of the die is opened and
+checked in them, whether or not a net in it lost its wires. An ECO round therefore costs at
+least two passes over the whole die, whatever it changed, and the number of rounds is what
+sets the flow's length. The router has no option that limits it to a region.
