@@ -303,6 +303,20 @@ empty folder)::
      - 12
      - SIGNOFF PASS, 28 checks passed, setup +18.3 ps, hold +26.8 ps; runs/signoff.csv
        unchanged, since every recorded figure came out as before
+   * - Block synthesis to detailed placement
+     - 3.9
+     - ``3_place_global.odb`` and ``4_place_detail.odb`` identical to the earlier builds'
+   * - Block clock tree
+     - 19.6
+     - sha256 e33b0dfe..., as in every run of the fixed stage
+   * - Block global route
+     - 45.5
+     - -144.1 ps of functional setup at SS and -26.4 ps of hold at FF after repair, 15,869 cells,
+       as on the previous machine
+   * - Block detailed route (14 threads)
+     - running when this record was written
+     - 9,051 markers after the first iteration (26.7 minutes), as at 12 threads on the previous
+       machine
 
 What an incremental detailed route costs
 ----------------------------------------

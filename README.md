@@ -32,10 +32,13 @@ records name each run's commit.
 * `make signoff` from an empty build folder has not run to its end. The clock tree stage did not
   repeat exactly until it left out `optimize_mirroring` (runs/clean_build.rst, section Cause).
   Run 33's clock tree was built with that step, so the current flow gives a layout of its own from
-  the clock tree on, and that layout has not reached sign-off. On a new machine, the current flow
-  from an empty folder gave the partition's frozen views, repeated the block through global route,
-  and took its first two ECO rounds through detailed route without a violation
-  (runs/clean_build.rst, section Build from an empty folder on a new machine).
+  the clock tree on, and that layout has not reached sign-off. The flow now closes the block in
+  three ECO rounds instead of five, with every step of the five kept, since five took the build
+  from an empty folder to about seven hours (runs/clean_build.rst, section Three ECO rounds from
+  an empty folder). From an empty folder on a new machine, the current flow gave the partition's
+  frozen views and its SIGNOFF PASS again, and repeated the block byte for byte through the clock
+  tree and with the same figures through global route; its detailed route was running when these
+  figures were written.
 
 ## Targets and results
 
@@ -187,7 +190,7 @@ Closed:
   (tests/flat_timing), the targets that sign-off does not measure (tests/targets), and the
   n-well taps of each level's own cells (tests/wells).
 * `make signoff` builds both levels to GDS, runs the full sign-off at both levels and then the
-  own checks.
+  own checks; the partition's sign-off runs while the block is built on its views.
 * The block's setup, hold, slew, clock slew, port skew and output paths (run 33), after five ECO
   rounds on the extracted parasitics.
 * Flat timing of the four instances of the frozen partition at SS and FF in both modes (run 33).
@@ -210,22 +213,29 @@ Open (block run 33, each with its pending row where sign-off judges it):
   its own level.
 * `make signoff` from an empty build folder has not run to its end. The clock tree stage now
   repeats exactly, but run 33 was built with the mirroring step in place, so the current flow
-  gives a layout of its own from the clock tree on. From an empty folder on a new machine, that
-  layout reached detailed route without a violation (global route -144.1 ps against run 29's
-  -326.3 ps), and its first two ECO rounds routed clean without a `DRT-1231` stop, leaving -85.8 and then
-  -15.9 ps of functional setup on the flow's extraction (run 29 after its first round: -32.8 ps
-  in sign-off). Its last three rounds and sign-off have not run (runs/clean_build.rst). The whole build takes about seven hours
-  (partition 34 minutes, block to detailed route 128 minutes, then about an hour for each of
-  the five ECO rounds), more than one working session, so it is carried on from its stamps.
+  gives a layout of its own from the clock tree on. On an earlier machine that layout reached
+  detailed route without a violation (global route -144.1 ps against run 29's -326.3 ps), and its
+  first two ECO rounds routed clean without a `DRT-1231` stop, leaving -85.8 and then -15.9 ps of
+  functional setup on the flow's extraction; that build folder was lost with the machine. The
+  flow now takes three ECO rounds (runs/clean_build.rst, section Three ECO rounds from an empty
+  folder). On this record's machine, whose router runs about 1.9 times slower, the partition took
+  66 minutes (check_frozen PASS, SIGNOFF PASS), the block repeated through global route (-144.1 ps,
+  15,869 cells) in 79 minutes, and its detailed route was running when these figures were
+  written. At that speed the whole build takes about 9 hours, more than a working session, so
+  it is carried on from its stamps where the build folder survives.
 * The block's placement stage and the partition's still run `optimize_mirroring`. They repeated
   in every rebuild so far, on two machines, but the same kind of tie can occur there.
-* The ECO's detailed route re-examines the whole die (41 to 58 minutes a round). Its
+* The ECO's detailed route re-examines the whole die (41 to 58 minutes a round on the faster
+  machine). A probe on the partition with 28 of 11,222 nets unrouted took 93% and 68% of the full
+  route's time for the router's first two iterations, since they open every window of the die
+  (runs/clean_build.rst, section What an incremental detailed route costs); the router has no
+  option that limits it to a region, so the number of rounds sets the flow's length. Its
   `DRT-1231` stops (run 26, and twice in the fixed flow's first round, on pins that the round had
   not touched) come from a routed wire that ends on a gcell line inside a pin that spans the
   line, with the pin's access points on the other side (runs/clean_build.rst, section Cause of
   the DRT-1231 stops). The ECO now unroutes such nets before its detailed route
   (flow/fib_lookup/eco_access.py, 40 to 45 nets a round). The clean build's first two rounds
-  ran through with it, without a stop; the later three have not yet run with it.
+  ran through with it, without a stop.
 * The floorplan's west column (11.9 um between the die edge and the partitions and the
   next-hop memory) carries every port net, the port registers and the register port, and is
   where global route is crowded. It is the cause behind the read-back detour, and the worst setup
