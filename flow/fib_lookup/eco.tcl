@@ -41,6 +41,31 @@ proc repair_unrouted { args } {
   return -options $options $message
 }
 
+# Nets driven from more than one output or input port
+proc multi_driven_nets { block } {
+  set nets {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set drivers 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] eq "OUTPUT" } {
+        incr drivers
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] eq "INPUT" } {
+        incr drivers
+      }
+    }
+    if { $drivers > 1 } {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
+
 proc net_pins { net } {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -200,6 +225,12 @@ if { [info exists ::env(INPUT_HOLD_GUARD_PS)] } {
   puts "eco: $input_buffers of [llength [lsort -unique $input_endpoints]] input path endpoints under $input_guard ps of hold buffered"
 }
 puts "eco: hold repair took [elapsed $start], $manual_buffers buffers by hand"
+
+# Stop on a net with two drivers before anything is placed or routed
+set shorted [multi_driven_nets $block]
+if { [llength $shorted] > 0 } {
+  error "eco: [llength $shorted] nets have more than one driver after repair, first [lindex $shorted 0]"
+}
 puts "eco: after repair, on the repair's estimates"
 report_corner_slacks
 report_functional_setup

@@ -27,9 +27,18 @@ foreach line [split $slew_report \n] {
 puts "eco slew: [llength $slew_pins] pins over the slew limit on the extracted parasitics"
 
 set repeaters 0
+# Only load pins are taken. The report also lists driver pins, and insert_buffer given a
+# driver as its load moves that driver onto the new buffer's output net: the clean build's
+# first round did so on 45 drivers, each net then with two drivers and a buffer with none.
+# A driver over the limit has its far loads in the report as well.
+set driver_pins 0
 foreach entry $slew_pins {
   lassign $entry pin_name slew
   set load [sta::sta_to_db_pin [get_pins $pin_name]]
+  if { $load eq "NULL" || [$load getIoType] ne "INPUT" } {
+    incr driver_pins
+    continue
+  }
   set net [$load getNet]
   set driver [$net getFirstOutput]
   set guides [$net getGuides]
@@ -71,4 +80,4 @@ foreach entry $slew_pins {
     [expr { abs($xd - $xl) / 1000.0 }] [expr { abs($yd - $yl) / 1000.0 }] $name \
     [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]]
 }
-puts "eco slew: $repeaters repeaters"
+puts "eco slew: $repeaters repeaters, $driver_pins driver or port pins left to repair"
