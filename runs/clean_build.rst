@@ -314,9 +314,23 @@ empty folder)::
      - -144.1 ps of functional setup at SS and -26.4 ps of hold at FF after repair, 15,869 cells,
        as on the previous machine
    * - Block detailed route (14 threads)
+     - 140.1
+     - 0 violations, ``7_route.odb`` sha256 dc364802..., byte for byte the previous machine's
+       result at 12 threads. Iterations 9,051, 1,301, 870, 76, 14, 13, 13, 1, 1, 1, 1, 1 and 0
+       markers, in 26.7, 36.1, 16.2, 11.4, 4.0, 2.5, 2.5, 36.8, 0.3, 1.2, 0.3, 1.2 and 0.3
+       minutes: the seventh (stubborn tiles, 13 markers to 1) took as long as the second,
+       since it works in a few windows and so on few threads
+   * - First ECO round (14 threads), first start
+     - stopped after 5
+     - stopped by hand in its detailed route: its slew step had put 45 of its 50 repeaters on
+       driver pins (below)
+   * - First ECO round, with the fixed slew step
      - running when this record was written
-     - 9,051 markers after the first iteration (26.7 minutes), as at 12 threads on the previous
-       machine
+     - -106.6 ps of functional setup at SS and -20.5 ps of hold at FF on the extracted
+       parasitics, as on the previous machine; 4 repeaters on detoured loads (among them
+       ``wire6237/A``, 494.4 ps, the scan output's detour), then repair to +2.9 ps and +10.0 ps on
+       estimates with 290 buffers and 43 resized cells, 656 nets changed and 42 unrouted by
+       ``eco_access.py``
 
 What an incremental detailed route costs
 ----------------------------------------
@@ -350,3 +364,27 @@ iterations still took 93% and 68% of the full route's: every window of the die i
 checked in them, whether or not a net in it lost its wires. An ECO round therefore costs at
 least two passes over the whole die, whatever it changed, and the number of rounds is what
 sets the flow's length. The router has no option that limits it to a region.
+
+The slew step on driver pins
+----------------------------
+
+The first start of the first round found 65 pins over the slew limit on the extracted
+parasitics of the detailed route. The slew step (``eco_slew.tcl``) took each reported pin as a
+load, but 45 of them were driver outputs, such as ``_08077_/Y`` at 652.5 ps, and it put a
+repeater on each::
+
+   eco slew: _08077_/Y 652.5 ps, route 58.7 by 128.2 um for a span of 0.0 by 0.0 um, eco_repeater_1 at (69.1, 138.8) um
+
+A probe on the block's placed database (an openroad session that ran the same
+``insert_buffer -load_pins`` on ``_08077_/Y``) showed what that does: the driver pin moves onto
+the new buffer's output net, which then has two drivers, and the buffer's input stays on the old
+net, which has none. The round was stopped in its detailed route. Runs 29 to 33 are not affected,
+since their slew step ran only in the third round and found load pins only (two ``D`` pins of read
+station registers, runs/fib_lookup/eco_rounds.rst); the previous machine's third round, which did
+not end, had put one of its two repeaters on ``_08074_/Y``.
+
+The fix (commit 6b00a7a): the step takes input pins only, since a driver over the limit has its
+far loads in the report too, and leaves driver and port pins to repair. The round also stops
+before legalization on any net with more than one driver. That check read 0 nets on the placed
+database and 1 net (``probe_rep_net6620``) after the probe's faulty insertion, and 0 in the
+restarted round, which then put 4 repeaters on loads.
