@@ -37,8 +37,9 @@ records name each run's commit.
   from an empty folder to about seven hours (runs/clean_build.rst, section Three ECO rounds from
   an empty folder). From an empty folder on a new machine, the current flow gave the partition's
   frozen views and its SIGNOFF PASS again, and repeated the block byte for byte through the clock
-  tree and with the same figures through global route; its detailed route was running when these
-  figures were written.
+  tree, with the same figures through global route, and byte for byte again through detailed
+  route (0 violations, now at 14 threads). Its first ECO round was running when these figures
+  were written.
 
 ## Targets and results
 
@@ -220,9 +221,17 @@ Open (block run 33, each with its pending row where sign-off judges it):
   flow now takes three ECO rounds (runs/clean_build.rst, section Three ECO rounds from an empty
   folder). On this record's machine, whose router runs about 1.9 times slower, the partition took
   66 minutes (check_frozen PASS, SIGNOFF PASS), the block repeated through global route (-144.1 ps,
-  15,869 cells) in 79 minutes, and its detailed route was running when these figures were
-  written. At that speed the whole build takes about 9 hours, more than a working session, so
-  it is carried on from its stamps where the build folder survives.
+  15,869 cells) in 79 minutes, and its detailed route came out byte for byte as at 12 threads on
+  the earlier machine (0 violations, 140 minutes at 14 threads). Its first ECO round read
+  -106.6 ps of functional setup on the extraction, as before, and was routing when these figures
+  were written. At that speed the whole build takes about 9 hours, more than a working session,
+  so it is carried on from its stamps where the build folder survives.
+* The ECO's slew step took every pin of the slew report as a load. After the detailed route the
+  report also lists driver pins (45 of 65), and `insert_buffer` given a driver as its load moves
+  the driver onto the new buffer's net, which leaves a net with two drivers. The step now takes
+  load pins only, and the round stops on any net with more than one driver (seen to fail on the
+  faulty insertion in a probe). Runs 29 to 33 ran the step on load pins only
+  (runs/clean_build.rst, section The slew step on driver pins).
 * The block's placement stage and the partition's still run `optimize_mirroring`. They repeated
   in every rebuild so far, on two machines, but the same kind of tie can occur there.
 * The ECO's detailed route re-examines the whole die (41 to 58 minutes a round on the faster
@@ -307,4 +316,5 @@ only Python's standard library.
 * the block's flow through detailed placement and its floorplan checks;
 * `signoff run --early` on the placed database of each level.
 
-A clean clone with an empty HOME passed in 293 s here on 15 cores (commit 5328f00).
+A clean clone with an empty HOME passed in 293 s on 15 cores (commit 5328f00), and in 542 s on
+the slower machine of the current clean build, beside its global route (commit 608dad1).
