@@ -195,7 +195,7 @@ Closed:
 * The block's setup, hold, slew, clock slew, port skew and output paths (run 33), after five ECO
   rounds on the extracted parasitics.
 * Flat timing of the four instances of the frozen partition at SS and FF in both modes (run 33).
-* The clock tree stage repeats exactly (four runs byte for byte, on two machines), since it no longer runs
+* The clock tree stage repeats exactly (five runs byte for byte, on three machines), since it no longer runs
   `optimize_mirroring` (runs/clean_build.rst, section Cause).
 * The hand-off views (`make handoff`), with the block abstract's clock pin marked as a clock
   and the frozen partition checked against its record, and the integration notes
@@ -233,7 +233,7 @@ Open (block run 33, each with its pending row where sign-off judges it):
   faulty insertion in a probe). Runs 29 to 33 ran the step on load pins only
   (runs/clean_build.rst, section The slew step on driver pins).
 * The block's placement stage and the partition's still run `optimize_mirroring`. They repeated
-  in every rebuild so far, on two machines, but the same kind of tie can occur there.
+  in every rebuild so far, on three machines, but the same kind of tie can occur there.
 * The ECO's detailed route re-examines the whole die (41 to 58 minutes a round on the faster
   machine). A probe on the partition with 28 of 11,222 nets unrouted took 93% and 68% of the full
   route's time for the router's first two iterations, since they open every window of the die
