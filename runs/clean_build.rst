@@ -330,7 +330,8 @@ empty folder)::
        parasitics, as on the previous machine; 4 repeaters on detoured loads (among them
        ``wire6237/A``, 494.4 ps, the scan output's detour), then repair to +2.9 ps and +10.0 ps on
        estimates with 290 buffers and 43 resized cells, 656 nets changed and 42 unrouted by
-       ``eco_access.py``
+       ``eco_access.py``. Its detailed route's first iteration had reached 70% after 24 minutes
+       (2,052 markers), where the full route's whole first iteration took 26.7.
 
 What an incremental detailed route costs
 ----------------------------------------
