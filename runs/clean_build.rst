@@ -325,13 +325,28 @@ empty folder)::
      - stopped by hand in its detailed route: its slew step had put 45 of its 50 repeaters on
        driver pins (below)
    * - First ECO round, with the fixed slew step
-     - running when this record was written
+     - 99.8 (detailed route 96.4)
      - -106.6 ps of functional setup at SS and -20.5 ps of hold at FF on the extracted
        parasitics, as on the previous machine; 4 repeaters on detoured loads (among them
        ``wire6237/A``, 494.4 ps, the scan output's detour), then repair to +2.9 ps and +10.0 ps on
        estimates with 290 buffers and 43 resized cells, 656 nets changed and 42 unrouted by
-       ``eco_access.py``. Its detailed route's first iteration had reached 70% after 24 minutes
-       (2,052 markers), where the full route's whole first iteration took 26.7.
+       ``eco_access.py``. The round was started again from its stamp in a new working session
+       and gave the same repair. Detailed route: 0 violations after iterations of 3,101, 631,
+       586, 24, 9, 9 and 0 markers in 27.1, 30.9, 10.4, 10.6, 10.7, 1.0 and 5.3 minutes. The
+       second round's extraction of this result read -16.7 ps of functional setup at SS and
+       -3.1 ps of hold at FF.
+   * - Second ECO round (14 threads)
+     - 76.7 (detailed route 72.0)
+     - 6 registers moved onto the net above their leaf, 2 clock buffers upsized for port skew
+       and 4 for clock slew, then repair to +23.3 ps of functional setup and +10.0 ps of hold at
+       FF on estimates with 40 buffers and 21 resized cells, 127 nets changed and 41 unrouted by
+       ``eco_access.py``. Detailed route: 0 violations after iterations of 955, 313, 308, 4 and 0
+       markers in 27.8, 24.5, 10.0, 8.9 and 0.2 minutes. The third round's extraction of this
+       result read +4.1 ps of functional setup at SS and +0.4 ps of hold at FF.
+   * - Partition release run, ``signoff run signoff/trie_segment.toml --release -j 2``
+     - 41 (at low priority beside the second round)
+     - SIGNOFF PASS, 29 checks passed, the ``record`` check matched all 18 figures
+       (runs/trie_segment/release.rst)
 
 What an incremental detailed route costs
 ----------------------------------------

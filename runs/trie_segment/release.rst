@@ -26,3 +26,25 @@ Notes the run printed, unchanged from the run 12 sign-off:
   enable). The mutant check passes with them, and the reason that no port shows each of them
   is in runs/function/bench_and_mutants.rst, section Survivors.
 * The memory arcs rest on the kit's typical-only views.
+
+Release run on the clean build
+------------------------------
+
+The same release run was repeated on the views that the flow built from an empty build folder
+on a new machine, which ``check_frozen.py`` had found identical to the frozen views of run 12
+(runs/clean_build.rst). It ran on commit b80ab3a, at low priority beside the block's second ECO
+round::
+
+   nice -n 19 signoff run signoff/trie_segment.toml --release -j 2 --out build/signoff-runs/trie_segment-release
+
+The verdict::
+
+   PASS  slack        36 of 36 items passed, 1272 s
+   PASS  drc          3 of 3 items passed, 2305 s
+   PASS  mutants      2 of 2 items passed, 2466 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS trie_segment: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures are those of run 12 (setup +18.3 ps, hold +26.8 ps, power 28.28 mW), and the
+``record`` check matched all 18 against runs/signoff.csv. The run took 41 minutes at 2 cores
+behind the router, against 13 at 3 cores alone.
