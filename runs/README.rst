@@ -183,6 +183,16 @@ estimates. Area is standard-cell area without taps, fill and memories, where the
      - 0
      - 0 (router); deck passed
      - 16,208 cells
+   * - fib_lookup 34
+     - The current flow from an empty build folder (clock tree without mirroring, three ECO
+       rounds), full sign-off SIGNOFF FAIL (failed: slew on two pins; open: the n-well taps
+       item's tool row); flat timing misses hold (runs/clean_build.rst)
+     - +9.7 functional (sign-off)
+     - 0
+     - +8.8 (sign-off), -1.8 (flat, block's own paths)
+     - 0
+     - 0 (router); deck passed
+     - 16,425 cells
 
 Block run 10 (stations moved into boxes in the band after global placement) placed at
 -72.6 ps and its global route was stopped unfinished after 29 minutes; the change was

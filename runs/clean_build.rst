@@ -347,6 +347,91 @@ empty folder)::
      - 41 (at low priority beside the second round)
      - SIGNOFF PASS, 29 checks passed, the ``record`` check matched all 18 figures
        (runs/trie_segment/release.rst)
+   * - Third ECO round (14 threads)
+     - 78.9 (detailed route 75.8)
+     - no clock leaf and no launch buffer was due; 35 of 35 input port path endpoints under
+       20 ps of hold at FF buffered, then repair to +20.8 ps of functional setup and +10.0 ps of
+       hold at FF on estimates with 226 buffers and 6 resized cells, 466 nets changed and 36
+       unrouted by ``eco_access.py``. Its design repair found 18 slew violations (at a 10%
+       margin) and changed nothing. Detailed route: 0 violations after iterations of 1,094,
+       309, 295, 7, 2, 2 and 0 markers in 27.1, 29.0, 8.6, 8.9, 0.4, 0.1 and 1.2 minutes
+   * - Final stage and GDS
+     - 2.6 and 1.5
+     - the flow's own final timing: +9.7 ps of functional setup at SS, +8.8 ps of hold at FF,
+       16,425 cells, 81 SLVT (0.5%)
+   * - Block sign-off, ``signoff run signoff/fib_lookup.toml -j 10 --record``
+     - 26
+     - SIGNOFF FAIL, 27 checks passed, electrical failed and lvs open on its ``wells`` row (884,
+       as before). Setup +9.7 ps at SS, hold +8.8 ps at FF, port skew 37.9 ps at SS, clock slew
+       54.3 ps at TT, drop 1.83% and 1.91%, power 142.35 mW, the DRC deck passed on 212 of 1,058
+       windows. The slew item failed on two pins (below). runs/signoff.csv holds these figures
+   * - Own checks, beside the block's sign-off
+     - 3 to 5 each
+     - ``make xcheck``, ``scan-check`` (5 of 5), ``wells`` (5 of 5), ``clock-report`` (every
+       port register within the limit) and ``targets`` (9 passed, 1 reported) pass;
+       ``make flat-timing`` fails by 1.8 ps of hold at FF on the block's own paths (below)
+   * - ``make handoff FIB_LOOKUP_RUN=34``, after the block's sign-off
+     - 3.8
+     - PASS: the views of both levels and MANIFEST.csv, the frozen partition checked against
+       its run record
+   * - ``make -C flow fib_lookup-picture-routed``
+     - 1
+     - runs/fib_lookup/fib_lookup_routed_run34.png (the README keeps run 33's picture)
+
+Block run 34: what the clean build left
+---------------------------------------
+
+Block run 34 is this build's block: the current flow from an empty build folder, with the
+partition's frozen views. It is not signed off, and it misses on two counts that run 33 met.
+
+Slew. Sign-off's electrical check reads::
+
+   fail slew/func/SS: 2 pins over; worst u_update_unit.reg_rdata[38]$_DFF_P_/D 0.3353 ns (at most 0.32), place6039/Y 0.3202 ns (at most 0.32)
+   fail slew/func/TT: 1 pins over; worst u_update_unit.reg_rdata[38]$_DFF_P_/D 0.3301 ns (at most 0.32)
+   fail slew/func/FF: 1 pins over; worst u_update_unit.reg_rdata[38]$_DFF_P_/D 0.3278 ns (at most 0.32)
+
+and the same in the shift mode. A probe (an openroad session on sign-off's own database, Liberty
+and SS parasitics) showed the first net: ``net6174`` runs from ``wire6174`` (a BUFx16f that an
+earlier repair had put at (118, 43) um, near the driver's end) to the read-back register at
+(3, 96) um, 115 um west and 53 um north, with 39.2 fF of wire. The largest buffer cannot drive
+that wire's far end under the limit; it needs a repeater along it. The second round's slew step
+read the pin at 324.1 ps and left it to repair, since its route runs within 24.3 um of its span
+(the step places repeaters only on detours), and the design repair of the second and third
+rounds, which found 28 and 18 slew violations at a 10% margin, buffered one net and changed
+nothing on this one: it rebuffers on placement estimates of the straight span, on which the net
+meets the limit. The third round does not run the slew step at all. ``place6039/Y`` is
+0.2 ps over. The fix that follows from this: a repeater at the middle of any load's route
+whose slew stays near the limit and whose span exceeds a set length, in the third round (below).
+
+Flat hold. ``make flat-timing`` reads -1.8 ps of hold at FF on the block's own paths, on ten
+register port data inputs (``reg_wdata[60]`` to ``u_update_unit.data_sample[60]``, then
+``reg_wdata[55]`` at -1.4 ps, and others), where the block alone reads at least +8.8 ps. The
+path already carries the third round's input hold buffers (``hold8647`` to ``hold8649``). Flat
+timing counts the input delay from the clock arrival of a reference register (350.6 ps at FF)
+and the capture register sits at 420.4 ps, so the third round's guard of 20 ps at the fast corner
+did not cover the difference on this layout; run 33 passed with the same guard (+2.9 ps). Every
+port group of the four partitions meets setup at SS (at least +164.2 ps) and hold at FF (at least
++12.2 ps, ``u_dst_hi`` read-back).
+
+The third round now carries both fixes (flow/fib_lookup/eco_leaf.tcl and eco.mk): the input
+hold guard is 30 ps, and a load over 300 ps of slew on the extracted parasitics that lies more
+than 80 um from its driver gets a BUFx12f repeater at the centre of the box between them. A
+probe ran the changed round on this build's ``7_eco2.odb`` in a scratch folder, into its
+detailed route, where it was stopped::
+
+   eco wire: 68 pins over 300 ps on the extracted parasitics
+   eco wire: u_update_unit.reg_rdata[38]$_DFF_P_/D 328.9 ps, 167.8 um from wire6174, eco_wire_1 at (60.2, 69.4) um
+   eco wire: 1 repeaters
+   eco: 167 of 167 input path endpoints under 30 ps of hold buffered
+   eco: after repair, on the repair's estimates
+   func: worst setup slack 20.8 ps
+   eco: 6 cells resized, 419 buffers inserted, 0 cells removed, 843 nets changed
+
+The guard at 30 ps buffers 167 input path endpoints, against 35 at 20 ps. Whether the round
+clears both misses is not known until it is routed and signed off. Neither miss can be repaired
+without another ECO round, whose detailed route passes over the
+whole die (about 80 minutes here), and the sign-off after it; they were not started in this
+working session.
 
 What an incremental detailed route costs
 ----------------------------------------

@@ -69,10 +69,15 @@ $(FL)-eco2: $(FL)-eco
 # register port inputs, which the block alone read at +12.9 ps (eco.tcl, input guard): the round
 # also buffers the endpoints of input port paths under 20 ps of hold at the fast corner, where
 # their setup keeps 50 ps. Then it repairs as before.
+# Block run 34, the clean build, missed flat hold by 1.8 ps on register port inputs that the
+# guard had buffered, and sign-off's slew by 15.3 ps on a 168 um read-back wire without a
+# detour (runs/clean_build.rst, section Block run 34): the guard is 30 ps, and loads over
+# 300 ps of slew more than 80 um from their driver get a repeater halfway (eco_leaf.tcl).
 FL_ECO3_DIR := $(FL_BUILD_BACKEND)/eco3
 FL_ECO3_ENV := ECO_LEAF=1 HOLD_KEEPS_SETUP=1 CLOCK_SLEW_GUARD_PS=58 CLOCK_LEAF_SPAN_UM=40 \
 	CLOCK_LEAF_CELL=BUFx4_ASAP7_75t_L LAUNCH_SLEW_PS=100 LAUNCH_SPAN_UM=30 \
-	LAUNCH_BUFFER=BUFx6f_ASAP7_75t_L INPUT_HOLD_GUARD_PS=20 INPUT_HOLD_SETUP_PS=50
+	LAUNCH_BUFFER=BUFx6f_ASAP7_75t_L INPUT_HOLD_GUARD_PS=30 INPUT_HOLD_SETUP_PS=50 \
+	WIRE_SLEW_GUARD_PS=300 WIRE_SPAN_UM=80 WIRE_REPEATER=BUFx12f_ASAP7_75t_R
 
 .PHONY: $(FL)-eco3
 $(FL)-eco3: $(FL)-eco2

@@ -130,3 +130,63 @@ foreach start_name [lsort -unique $starts] {
     $name [llength $far_loads]]
 }
 puts "eco launch: $launches launch buffers"
+
+# Repeat long wires whose load stays near the slew limit
+# Block run 34 failed sign-off's slew item on one read-back register's D pin (335.3 ps at SS,
+# limit 320): its net runs 115 um west and 53 um north from a BUFx16f near the driver's end,
+# with 39.2 fF of wire, and no buffer drives that wire's far end under the limit. Its route
+# has no detour, so the slew step leaves it, and design repair, which rebuffers on estimates
+# of the straight span, changed nothing on it in either round. The flow's extraction read it
+# at 324.1 ps, under sign-off's, so the guard lies below the limit. A load pin over the guard
+# whose driver lies farther than the set span gets a repeater at the centre of the box between
+# them, which keeps the Manhattan length of its path.
+if { [info exists ::env(WIRE_SLEW_GUARD_PS)] } {
+  set wire_guard $::env(WIRE_SLEW_GUARD_PS)
+  set wire_span [expr { $::env(WIRE_SPAN_UM) * 1000 }]
+  set wire_cell $::env(WIRE_REPEATER)
+  set_max_transition $wire_guard [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set wire_report [sta::redirect_string_end]
+  set_max_transition 320 [current_design]
+  set wire_pins {}
+  foreach line [split $wire_report \n] {
+    if { [regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $line -> pin limit slew slack] } {
+      lappend wire_pins [list $pin $slew]
+    }
+  }
+  puts "eco wire: [llength $wire_pins] pins over $wire_guard ps on the extracted parasitics"
+  set wires 0
+  foreach entry $wire_pins {
+    lassign $entry pin_name slew
+    set load [sta::sta_to_db_pin [get_pins $pin_name]]
+    if { $load eq "NULL" || [$load getIoType] ne "INPUT" || [[[$load getInst] getMaster] isBlock] } {
+      continue
+    }
+    set net [$load getNet]
+    if { [$net getSigType] eq "CLOCK" } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    set distance [pin_distance $driver $load]
+    if { $distance <= $wire_span } {
+      puts [format "eco wire: %s %.1f ps, %.1f um from its driver, left to repair" $pin_name $slew \
+        [expr { $distance / 1000.0 }]]
+      continue
+    }
+    lassign [$driver getAvgXY] found xd yd
+    lassign [$load getAvgXY] found xl yl
+    set x [expr { ($xd + $xl) / 2000.0 }]
+    set y [expr { ($yd + $yl) / 2000.0 }]
+    incr wires
+    set name eco_wire_$wires
+    insert_buffer -buffer_cell $wire_cell -load_pins [list [get_pins $pin_name]] \
+      -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    puts [format "eco wire: %s %.1f ps, %.1f um from %s, %s at (%.1f, %.1f) um" $pin_name $slew \
+      [expr { $distance / 1000.0 }] [[$driver getInst] getName] $name $x $y]
+  }
+  puts "eco wire: $wires repeaters"
+}

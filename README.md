@@ -38,8 +38,14 @@ records name each run's commit.
   an empty folder). From an empty folder on a new machine, the current flow gave the partition's
   frozen views and its SIGNOFF PASS again, and repeated the block byte for byte through the clock
   tree, with the same figures through global route, and byte for byte again through detailed
-  route (0 violations, now at 14 threads). Its first ECO round was running when these figures
-  were written.
+  route (0 violations, now at 14 threads). That build ran to its end as block run 34 (flow of
+  commit b80ab3a, recorded by the commit that adds this paragraph): three ECO rounds routed clean,
+  and `signoff run signoff/fib_lookup.toml --record` gave SIGNOFF FAIL with 27 checks passed,
+  setup +9.7 ps, hold +8.8 ps, port skew 37.9 ps and clock slew 54.3 ps. It failed on slew, one
+  read-back register's `D` pin at 335.3 ps against 320 ps (and a buffer output at 320.2 ps), and
+  flat timing misses hold by 1.8 ps on register port inputs at FF (runs/clean_build.rst, section
+  Block run 34). runs/signoff.csv now holds run 34's figures; the table below keeps run 33's.
+  The partition's release run, repeated on the rebuilt views, gave SIGNOFF PASS again.
 
 ## Targets and results
 
@@ -202,17 +208,33 @@ Closed:
   (doc/integration.rst).
 * The partition's release run (`--release`, SIGNOFF PASS).
 
-Open (block run 33, each with its pending row where sign-off judges it):
+Open (block run 33, and run 34 where named, each with its pending row where sign-off judges it):
 
-* Sign-off's lvs `wells` item reads 884 n-wells as untapped at the block on runs 29 to 33 (852 on
-  run 26; a 'tool:' pending row, tried again with signoff 1.6d). They are the n-wells that hold a
+* Sign-off's lvs `wells` item reads 884 n-wells as untapped at the block on runs 29 to 34 (852 on
+  run 26; a 'tool:' pending row, tried again with signoff 1.6d on run 34). They are the n-wells that hold a
   transistor inside the four partitions, 221 an instance, which the item judges against the
   block's own taps only. Every one of them touches the partition's taps, and the partition passes
   the item on its own stream. A probe with one top-cell n-well joining 70 rows of `u_dst_lo` to a
   block n-well read 814 (runs/fib_lookup/wells_item.rst). `make wells` stands in: every n-well of
   the block's own cells touches a block tap, and every n-well with a transistor touches a tap of
   its own level.
-* `make signoff` from an empty build folder has not run to its end. The clock tree stage now
+* Block run 34, the current flow from an empty build folder, is not signed off (SIGNOFF FAIL):
+  * slew: `u_update_unit.reg_rdata[38]$_DFF_P_/D` reads 335.3 ps at SS (320.2 ps at
+    `place6039/Y`). Its net runs 168 um from a BUFx16f near the driver's end with 39.2 fF of
+    wire, on a route without a detour, so the slew step leaves it, and the rounds' design
+    repair, which rebuffers on estimates of the straight span, changed nothing on it. The third
+    ECO round now puts a repeater halfway along a load's wire over 300 ps and 80 um long; a probe
+    of the changed round on run 34's second-round database placed one, on this pin, but the
+    round has not been routed or signed off.
+  * flat timing: -1.8 ps of hold at FF on ten register port data inputs (`reg_wdata[60]` to
+    `u_update_unit.data_sample[60]` the worst), which already carry the third round's input hold
+    buffers; the 20 ps guard that run 33 passed with did not cover the flat clock offset on this
+    layout. The third round's guard is now 30 ps (167 endpoints buffered in the probe, against
+    35), not yet routed or signed off. Every partition port group meets.
+  * Each needs another ECO round (about 80 minutes of detailed route on this machine) and
+    another sign-off, which did not fit in the working session (runs/clean_build.rst, section
+    Block run 34).
+* Until run 34 the flow's `make signoff` from an empty build folder had not run to its end. The clock tree stage now
   repeats exactly, but run 33 was built with the mirroring step in place, so the current flow
   gives a layout of its own from the clock tree on. On an earlier machine that layout reached
   detailed route without a violation (global route -144.1 ps against run 29's -326.3 ps), and its
@@ -222,10 +244,10 @@ Open (block run 33, each with its pending row where sign-off judges it):
   folder). On this record's machine, whose router runs about 1.9 times slower, the partition took
   66 minutes (check_frozen PASS, SIGNOFF PASS), the block repeated through global route (-144.1 ps,
   15,869 cells) in 79 minutes, and its detailed route came out byte for byte as at 12 threads on
-  the earlier machine (0 violations, 140 minutes at 14 threads). Its first ECO round read
-  -106.6 ps of functional setup on the extraction, as before, and was routing when these figures
-  were written. At that speed the whole build takes about 9 hours, more than a working session,
-  so it is carried on from its stamps where the build folder survives.
+  the earlier machine (0 violations, 140 minutes at 14 threads). Its three ECO rounds took
+  99.8, 76.7 and 78.9 minutes, and the block's sign-off 26 minutes at 10 cores. At that speed the
+  whole build takes about 9 hours over two working sessions, carried on from its stamps in the
+  surviving build folder, and it ended as run 34 above.
 * The ECO's slew step took every pin of the slew report as a load. After the detailed route the
   report also lists driver pins (45 of 65), and `insert_buffer` given a driver as its load moves
   the driver onto the new buffer's net, which leaves a net with two drivers. The step now takes
