@@ -310,7 +310,7 @@ abstract with the signal pins on the west edge, `clk` marked as the clock pin, M
 obstructed and the supplies as M8 and M9 pins, Liberty at the three corners, each written in a
 session of its own without a driving cell, netlist, SPEF, the eight scan chains and both SDC
 files), then `MANIFEST.csv` with each file's size, SHA-256, level, run and commit. On run 33 it
-took 82 s. doc/integration.rst is the guide to these views for chip integration.
+took 82 s, and on run 34 226 s on the slower machine (PASS). doc/integration.rst is the guide to these views for chip integration.
 The SDC files source `/opt/signoff/sdc.tcl` for their port budgets.
 
 The documents are in doc/: the specification (`doc/specification.rst`), the interface
