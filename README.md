@@ -339,4 +339,5 @@ only Python's standard library.
 * `signoff run --early` on the placed database of each level.
 
 A clean clone with an empty HOME passed in 293 s on 15 cores (commit 5328f00), and in 542 s on
-the slower machine of the current clean build, beside its global route (commit 608dad1).
+the slower machine of the current clean build, beside its global route (commit 608dad1); a clean
+clone of commit 0e95ba5 with an empty HOME passed `.ci/run` in 601 s on that machine.
