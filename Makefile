@@ -6,7 +6,7 @@ SIGNOFF_CORES ?= 8
 OUT := build/signoff-runs
 
 .PHONY: help ci ci-model ci-function ci-flow model-check tb-data bench mutants early place-partition place-block checks \
-	bench-levels6 xcheck scan-check flat-timing clock-report wells targets layout signoff handoff clean
+	bench-levels6 xcheck scan-check flat-timing clock-report wells targets layout signoff handoff handoff-test clean
 
 help:
 	@echo "make ci            the continuous-integration test (README)"
@@ -17,6 +17,7 @@ help:
 	@echo "make place-partition | place-block   flows through placement"
 	@echo "make signoff       every level to GDS, sign-off and own checks"
 	@echo "make handoff       integration views of both levels and their manifest in build/handoff"
+	@echo "make handoff-test  the hand-off budget table from the specification, and four bad inputs refused"
 
 # Reference model
 model-check:
@@ -102,7 +103,7 @@ signoff:
 HANDOFF_DIR ?= build/handoff
 HANDOFF_BLOCK ?= build/flow/fib_lookup
 TRIE_SEGMENT_RUN ?= 12
-FIB_LOOKUP_RUN ?= 34
+FIB_LOOKUP_RUN ?= 35
 handoff:
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_BLOCK=$(HANDOFF_BLOCK) TRIE_SEGMENT_RUN=$(TRIE_SEGMENT_RUN) \
 	  FIB_LOOKUP_RUN=$(FIB_LOOKUP_RUN) THREADS=$(THREADS) bash flow/handoff/run.sh
@@ -111,7 +112,11 @@ handoff:
 ci:
 	$(MAKE) -j3 ci-model ci-function ci-flow
 
-ci-model: model-check
+ci-model: model-check handoff-test
+
+# The hand-off's budget table, and four bad inputs that it must refuse
+handoff-test:
+	FIB_LOOKUP_RUN=$(FIB_LOOKUP_RUN) OUT=$(OUT) bash tests/handoff/run.sh
 
 ci-function:
 	signoff run signoff/fib_lookup.toml -j 6 --only lock,design,bench,coverage,mutants --out $(OUT)/fib_lookup-function

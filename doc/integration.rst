@@ -10,9 +10,9 @@ that is balanced against its insertion delay, and connect its ports to the heade
 action stage and the host's register bus. The function of each port is defined in the interface
 specification, section Block ports.
 
-Figures in this document come from block run 33 (run 29's layout, flow of commit b2bc6ed, after
-five rounds of the post-route ECO, the fourth and fifth with the flow of commit b06f9e9 and the
-commit that records run 33) and partition run 12, unless another run is named. The block is not signed off
+Figures in this document come from block run 35 (the flow of commit 0e95ba5 from an empty build
+folder: the clock tree, detailed route and three rounds of the post-route ECO) and partition run
+12, unless another run is named. The block is not signed off
 yet. Its open items and the figures that the next block run will change are gathered in the
 section Known limitations and open items.
 
@@ -47,6 +47,11 @@ should check the files you receive against it.
      - The same set for the frozen partition, which the block's GDS already contains, with the
        partition's own clock insertion at each corner (``trie_segment_*.lib.insertion``) and its
        two chains
+   * - ``trie_segment/trie_segment_budget.csv``
+     - The partition's budget table: each port group's budget before and after the one
+       rebudget, and its worst flat slack in each of the four instances on the old budget and
+       on the new one (the handed-off block run), written by ``flow/handoff/budget_table.py``
+       from the specification, section Partition timing budget
 
 The timing models hold the block's clock insertion inside their arcs. In chip timing you
 therefore propagate your clock to the ``clk`` pin only. The slow model gives each output its
@@ -64,7 +69,7 @@ Outline and pins
 
 The outline is 450.036 x 224.910 um, drawn at R0 with its origin at the south-west corner. It is
 the block outline of the specification, section Outlines at RTL freeze, and the size in the
-abstract of run 33.
+abstract of run 35.
 
 All signal pins are on the west edge on M4, at a pitch of 0.384 um. The table
 ``doc/pins/fib_lookup_pins.csv`` gives the offset of each pin centre from the south end of the
@@ -114,7 +119,7 @@ Layers
 ------
 
 The block routes signals on M2 to M7, and M1 stays inside the cells. The clock tree uses M4 to
-M7. M8 and M9 carry the supply mesh and no signal. Sign-off of run 33 found no signal net above
+M7. M8 and M9 carry the supply mesh and no signal. Sign-off of run 35 found no signal net above
 M7 and no supply net above M9.
 
 .. list-table::
@@ -205,7 +210,7 @@ analysed again.
 
 The limit is 3% of the supply on each rail for both levels together, and the partition and the
 block each have a share of it. The analysis is static, at the typical corner (0.7 V, 25 C), with
-the workload power of block run 33 (142.4 mW), in which each partition counts with the 28.28 mW
+the workload power of block run 35 (142.4 mW), in which each partition counts with the 28.28 mW
 of partition run 12. The drop figures are estimates, because the memories' power rests on the
 kit's views.
 
@@ -229,7 +234,7 @@ kit's views.
      - 17.5
      - 1.83% (12.8 mV)
      - 1.91% (13.4 mV)
-     - Block run 33, worst in ``u_dst_lo`` on both rails
+     - Block run 35, worst in ``u_dst_lo`` on both rails
    * - Both levels
      - 3.0%
      - 21.0
@@ -251,7 +256,7 @@ The figures for balancing come from the clock report (``make clock-report``,
 levels' parasitics in the ``func`` mode. Each arrival is taken midway between early and late, and
 the memories are left out.
 
-.. list-table:: Clock insertion from the clk pin, block run 33 (ps)
+.. list-table:: Clock insertion from the clk pin, block run 35 (ps)
    :header-rows: 1
 
    * - Corner
@@ -260,20 +265,20 @@ the memories are left out.
      - Result port registers, mean (51)
      - Register port registers, mean (147)
    * - SS
-     - 626.4
-     - 631.8
-     - 628.8
-     - 618.8
+     - 630.3
+     - 640.1
+     - 632.4
+     - 625.7
    * - TT
-     - 475.8
-     - 477.2
-     - 479.0
-     - 472.6
+     - 478.6
+     - 483.0
+     - 482.4
+     - 477.4
    * - FF
-     - 388.9
-     - 388.3
-     - 390.9
-     - 386.9
+     - 391.2
+     - 393.0
+     - 394.1
+     - 391.0
 
 The port budgets of the block are counted from the block register mean. Your registers on the
 request, result and register ports must therefore be clocked at that time. Balance your clock
@@ -321,7 +326,7 @@ after it. Let *R* be the first edge at which ``rst_n`` is sampled high again.
 lookup in flight gives no result. Reset keeps the contents of the memories and both root
 addresses. Software must write the roots after power-up, before the first lookup. The host's
 duties around a reset are given in the interface specification, section Reset. The four-state
-reset simulation (``make xcheck``) passed on block run 33.
+reset simulation (``make xcheck``) passed on block run 35.
 
 The register port is a four-phase handshake with one access in flight at a time. The host holds
 ``reg_write``, ``reg_addr`` and ``reg_wdata`` with ``reg_req`` until ``reg_ack`` rises, and
@@ -422,8 +427,8 @@ from ``scan_in[j]`` to ``scan_out[j]``. ``test_mode`` opens all clock gates, and
 are not in the chains. The scan shift check holds ``rst_n`` high while it shifts.
 
 The order of each chain is in the chain file ``build/flow/fib_lookup/scan_chains.txt``, which
-the flow wrote at the placement of run 29, the layout that run 33 keeps, and against which the
-netlist of run 33 was checked. Chain *j* passes through chain *j* mod 2 of one partition, and each partition chain
+the flow wrote at the placement of the build that gave run 35, and against which the
+netlist of run 35 was checked. Chain *j* passes through chain *j* mod 2 of one partition, and each partition chain
 holds 489 flops. The partition chain sits between the block flops nearest the partition's
 scan pins, as the interface specification (section Scan chains) describes. Use the chain file
 for pattern generation.
@@ -489,7 +494,7 @@ for pattern generation.
 The chains hold 7,422 flops, 3,510 of them in the block's logic outside the partitions. The
 polarity follows from the scan flop's inverting output, as the interface specification (section
 Scan chains) explains. The scan shift check (``make scan-check``) passed on the final netlists
-of run 33. All chains of both levels shifted as ordered, and the three
+of run 35. All chains of both levels shifted as ordered, and the three
 chains that the check breaks on purpose were caught (5 of 5 runs). The simulation has no cell
 delays, so it shows connectivity and order only, and shift timing rests on sign-off in the
 ``shift`` mode.
@@ -497,13 +502,14 @@ delays, so it shows connectivity and order only, and shift timing rests on sign-
 Known limitations and open items
 --------------------------------
 
-The block is not signed off. The full sign-off of block run 33 (``signoff run
+The block is not signed off. The full sign-off of block run 35 (``signoff run
 signoff/fib_lookup.toml --record``) gave SIGNOFF OPEN with 28 checks passed and only lvs open,
-on the ``wells`` item's pending row. Setup (+9.3 ps at SS), hold (+10.1 ps at FF), slew, clock
-slew, port skew and the output paths are met, and flat timing passes. The table holds what is
+on the ``wells`` item's pending row, and the release run (``--release``) fails on that item.
+Setup (+14.2 ps at SS), hold (+9.8 ps at FF), slew (297.1 ps at SS), clock slew (54.3 ps at TT),
+port skew (38.4 ps at SS) and the output paths are met, and flat timing passes. The table holds what is
 still open or rests on estimates.
 
-.. list-table:: Open items of block run 33
+.. list-table:: Open items of block run 35
    :header-rows: 1
 
    * - Item
@@ -539,18 +545,19 @@ These weaknesses of the current layout and flow are also open:
   there and in the south band. Because of it, the read-back words to the register port detour
   through the spine, about 600 um for a 330 um distance, and these are the paths that miss
   setup. The ECO rounds recover it by clocking the launching registers earlier and by
-  buffering slow launches beside their registers. The worst setup path (+9.3 ps) is such a
+  buffering slow launches beside their registers. The worst setup path (+14.2 ps) is such a
   read-back word.
 * Flat timing passes (``make flat-timing``): every port group meets setup at SS and hold at FF,
-  the tightest being the hi instances' write bus (+43.4 ps) and the read-back words of
-  ``u_dst_hi`` (+12.1 ps), and the block's own paths read +9.3 ps of setup and +2.9 ps of hold.
+  the tightest being the lookup outputs of ``u_dst_lo`` (+70.1 ps) and the read-back words of
+  ``u_dst_hi`` (+13.8 ps), and the block's own paths read +6.9 ps of setup and +0.3 ps of hold.
   The constraints count the input delays from a register near the mean clock arrival of the
-  netlist that they are given, which is clocked 13.9 ps earlier at FF in the flat netlist than in
-  the block alone. A fifth ECO round gave the register port inputs the hold margin for it.
-* Each ECO round's detailed route examines the whole die again (41 to 58 minutes a round).
-* The clock tree stage of run 33 mirrored cells in an order that changed from run to run. The
-  stage now leaves that step out and repeats exactly, so a block run from an empty build
-  folder gives a layout of its own, which has not been taken to sign-off yet.
+  netlist that they are given, which is clocked earlier at FF in the flat netlist than in the
+  block alone. The third ECO round buffers every input port path under 30 ps of hold at FF for
+  it (167 endpoints); the block's own flat hold margin is thin (0.3 ps).
+* Each ECO round's detailed route examines the whole die again (72 to 96 minutes a round on the
+  machine of run 35).
+* The build from an empty folder takes about 9 hours on that machine. Run 35 was built in stages
+  from one build folder's stamps, and the whole build has not run through in one go.
 * The partition's routed utilization (56.3%, partition run 12) is outside the window of 53% +/- 2
   that the placed-design check applies to the placed database.
 * The locked limits allow 44,000 cells for the partition and 24,000 for the block, twice the

@@ -828,10 +828,11 @@ The revised set is the partition's constraint set from partition run 12 on. The 
 rebuilt on it and signed off (setup +18.3 ps at SS, hold +26.8 ps at FF), and its views are
 frozen from that run; the block, the flat timing and the hand-off use them in all four places.
 The write bus keeps 341 ps inside the partition, which is where its setup slack went (run 11:
-+50.1 ps). Block run 29 is the first block routed on the frozen partition, and run 33 is the
-same layout after five rounds of its post-route ECO. Its flat slack on the new budget is below.
++50.1 ps). Block run 29 is the first block routed on the frozen partition, and run 33 was the
+same layout after five rounds of its post-route ECO. Block run 35 is the current flow's layout
+from an empty build folder (three ECO rounds). Its flat slack on the new budget is below.
 
-.. list-table:: Flat slack on the routed block of run 33, new budget, SS setup and FF hold (ps)
+.. list-table:: Flat slack on the routed block of run 35, new budget, SS setup and FF hold (ps)
    :header-rows: 1
 
    * - Port group
@@ -840,32 +841,34 @@ same layout after five rounds of its post-route ECO. Its flat slack on the new b
      - ``u_src_hi``
      - ``u_src_lo``
    * - Lookup in
-     - 270.6 / 99.9
-     - 332.3 / 114.8
-     - 273.4 / 98.0
-     - 329.1 / 100.7
+     - 274.8 / 104.1
+     - 330.6 / 103.1
+     - 271.6 / 100.7
+     - 349.0 / 99.5
    * - Write bus
-     - 43.4 / 109.5
-     - 259.6 / 100.8
-     - 43.6 / 89.2
-     - 260.0 / 100.1
+     - 326.2 / 101.8
+     - 366.0 / 101.5
+     - 326.6 / 81.2
+     - 366.8 / 100.7
    * - Read-back
-     - 476.9 / 12.1
-     - 350.1 / 14.5
-     - 440.1 / 13.3
-     - 356.2 / 14.5
+     - 439.1 / 13.8
+     - 334.2 / 18.0
+     - 438.6 / 15.0
+     - 350.6 / 16.2
    * - Lookup out
-     - 363.4 / 128.2
-     - 165.0 / 13.8
-     - 346.3 / 129.0
-     - 497.0 / 21.4
+     - 330.6 / 129.7
+     - 70.1 / 24.7
+     - 359.2 / 128.1
+     - 470.4 / 15.7
 
-Every group meets setup and hold, with at least 43.4 ps of setup in the hi instances' write bus
-and 12.1 ps of hold in the read-back words of ``u_dst_hi``, where the block side is the shortest
-(124 ps at FF, against 148 to 170 ps in the other instances). After run 29's first ECO round the
-same hold read -2.0 ps; the later rounds repaired it on the block's side. The block's own paths
-read +9.3 ps of setup at SS and +2.9 ps of hold at FF in run 33. The rebudget is not revised
-again, since no flat path misses.
+Every group meets setup and hold, with at least 70.1 ps of setup in the lookup outputs of
+``u_dst_lo`` and 13.8 ps of hold in the read-back words of ``u_dst_hi``, where the block side is
+the shortest (98.1 ps at FF, against 122.2 to 186.1 ps in the other instances). On run 33 the
+least were 43.4 ps of setup (the hi instances' write bus) and 12.1 ps of hold (the same
+read-back words). After run 29's first ECO round that hold read -2.0 ps; the later rounds
+repaired it on the block's side. The block's own paths read +6.9 ps of setup at SS and +0.3 ps
+of hold at FF in run 35 (run 33: +9.3 and +2.9 ps). The rebudget is not revised again, since no
+flat path misses.
 
 Power
 -----

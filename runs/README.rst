@@ -193,6 +193,16 @@ estimates. Area is standard-cell area without taps, fill and memories, where the
      - 0
      - 0 (router); deck passed
      - 16,425 cells
+   * - fib_lookup 35
+     - Run 34's second-round database through the third ECO round with its two fixes (a
+       repeater on a long load's wire, input hold guard 30 ps), full sign-off SIGNOFF OPEN
+       (open: the n-well taps item's tool row only), flat timing passes (runs/clean_build.rst)
+     - +14.2 functional (sign-off)
+     - 0
+     - +9.8 (sign-off), +0.3 (flat, block's own paths)
+     - 0
+     - 0 (router); deck passed
+     - 16,618 cells
 
 Block run 10 (stations moved into boxes in the band after global placement) placed at
 -72.6 ps and its global route was stopped unfinished after 29 minutes; the change was

@@ -377,6 +377,45 @@ empty folder)::
    * - ``make -C flow fib_lookup-picture-routed``
      - 1
      - runs/fib_lookup/fib_lookup_routed_run34.png (the README keeps run 33's picture)
+   * - Third ECO round again, with the repeater step and the 30 ps guard (14 threads), on run
+       34's ``7_eco2.odb`` from its stamp, in a new working session: block run 35
+     - 80.6 (detailed route 76.2)
+     - the same start as the probe (below): 1 repeater, ``eco_wire_1``, on
+       ``u_update_unit.reg_rdata[38]$_DFF_P_/D`` (328.9 ps on the extracted parasitics); design
+       repair buffered 58 nets for slew (60 buffers), 167 of 167 input path endpoints under 30 ps
+       of hold at FF buffered, then repair to +20.8 ps of functional setup and +10.0 ps of hold
+       at FF on estimates, 419 buffers and 6 resized cells, 843 nets changed and 36 unrouted by
+       ``eco_access.py``. Detailed route: 0 violations after iterations of 2,177, 359, 328, 8, 1,
+       1 and 0 markers in 24.5, 25.1, 8.7, 7.9, 8.9, 0.1 and 0.4 minutes
+   * - Final stage and GDS
+     - 2.2 and 1.4
+     - the flow's own final timing: +14.2 ps of functional setup at SS, +9.8 ps of hold at FF,
+       16,618 cells, 81 SLVT (0.5%)
+   * - Block sign-off, ``signoff run signoff/fib_lookup.toml -j 10 --record``
+     - 26
+     - SIGNOFF OPEN, 28 checks passed, and lvs open on its ``wells`` row only (884, as before,
+       tried again with signoff 1.6d). Setup +14.2 ps at SS, hold +9.8 ps at FF, output setup
+       +19.1 ps, port skew 38.4 ps at SS, clock slew 54.3 ps at TT, slew 297.1 ps at SS (worst
+       ``_08139_/Y``), drop 1.83% and 1.91%, power 142.37 mW, wire 386,295 um, the DRC deck
+       passed on 212 of 1,058 windows. runs/signoff.csv holds these figures
+   * - Own checks, beside the block's sign-off
+     - 0.1 to 7 each
+     - ``make xcheck``, ``scan-check`` (5 of 5), ``wells`` (5 of 5), ``clock-report`` (every
+       port register within the limit), ``flat-timing`` (MET) and ``targets`` (9 passed, 1
+       reported) pass
+   * - ``make handoff FIB_LOOKUP_RUN=35``, after the block's sign-off
+     - 3.1
+     - PASS: the views of both levels and MANIFEST.csv, the frozen partition checked against
+       its run record
+   * - ``make -C flow fib_lookup-picture-routed``
+     - 0.3
+     - runs/fib_lookup/fib_lookup_routed.png, the README's picture
+   * - Block release run, ``signoff run signoff/fib_lookup.toml -j 10 --release``, after the
+       ``--record`` run
+     - 29
+     - SIGNOFF FAIL, 29 checks passed, and lvs failed on its ``wells`` item alone, which the
+       release bars do not accept as pending; the ``record`` check matched all 18 figures
+       (runs/fib_lookup/release.rst)
 
 Block run 34: what the clean build left
 ---------------------------------------
@@ -432,6 +471,31 @@ clears both misses is not known until it is routed and signed off. Neither miss 
 without another ECO round, whose detailed route passes over the
 whole die (about 80 minutes here), and the sign-off after it; they were not started in this
 working session.
+
+Block run 35: the third round with both fixes
+---------------------------------------------
+
+The next working session found the build folder in place and ran
+``make -C flow THREADS=4 fib_lookup-gds``: only the third round, the final stage and the GDS ran
+again, since only the round's script and settings had changed. The round gave the probe's
+figures (the same repeater, 167 endpoints, +20.8 ps on estimates, 843 nets changed) and
+routed to 0 violations in 76 minutes. This layout is block run 35.
+
+Sign-off (``--record``) gave SIGNOFF OPEN with 28 checks passed; lvs is open on the ``wells``
+item's 'tool:' row alone. Both of run 34's misses are gone:
+
+* Slew. The electrical check reads 0 pins over at every corner in both modes: worst
+  ``_08139_/Y`` 297.1 ps at SS, and ``u_update_unit.reg_rdata[43]$_DFF_P_/D`` 284.3 ps at TT
+  and 281.5 ps at FF. ``reg_rdata[38]``, 335.3 ps on run 34, is no longer among the worst.
+* Flat hold. ``make flat-timing`` reads MET: the block's own paths +6.9 ps of setup at SS and
+  +0.3 ps of hold at FF (run 34: -1.8 ps), and every port group of the four partitions meets
+  setup at SS (at least +70.1 ps, ``u_dst_lo`` lookup out) and hold at FF (at least +13.8 ps,
+  ``u_dst_hi`` read-back). The block's own hold margin in flat timing is thin: 0.3 ps.
+
+Sign-off's timing: setup +14.2 ps at SS (``u_read_station.g_segment[0].stored[58]`` to
+``u_update_unit.reg_rdata[58]``), output setup +19.1 ps, hold +9.8 ps at FF
+(``u_table_stage.block_read[34]`` to ``u_read_station.block_word[34]``), port skew 38.4, 30.7
+and 26.9 ps at SS, TT and FF, clock slew 54.3 ps at TT.
 
 What an incremental detailed route costs
 ----------------------------------------

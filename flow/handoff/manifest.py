@@ -10,6 +10,8 @@ import sys
 
 VIEWS = ["{level}.gds", "{level}.lef", "{level}_slow.lib", "{level}_typical.lib", "{level}_fast.lib",
          "{level}.v", "{level}.spef", "{level}.sdc", "{level}_scan.sdc"]
+# Views of one level only: the partition's budget table (its flat slack names the block run in its header)
+LEVEL_VIEWS = {"trie_segment": ["trie_segment_budget.csv"]}
 
 parser = argparse.ArgumentParser(description="List the hand-off views with their sizes and checksums")
 parser.add_argument("folder", help="hand-off folder with one subfolder a level")
@@ -61,7 +63,7 @@ if os.path.exists(output):
 rows = []
 missing = []
 for level, run in runs.items():
-    for pattern in VIEWS:
+    for pattern in VIEWS + LEVEL_VIEWS.get(level, []):
         name = os.path.join(level, pattern.format(level=level))
         path = os.path.join(args.folder, name)
         if not os.path.isfile(path):
@@ -76,7 +78,7 @@ for level, run in runs.items():
 if missing:
     for problem in missing:
         print(f"manifest: FAIL {problem}", file=sys.stderr)
-    fail(f"{len(missing)} of {len(VIEWS) * len(runs)} views missing or empty, no manifest written")
+    fail(f"{len(missing)} of {sum(len(VIEWS) + len(LEVEL_VIEWS.get(level, [])) for level in runs)} views missing or empty, no manifest written")
 
 # Note files that no row lists
 listed = {row[0] for row in rows}

@@ -70,6 +70,10 @@ done
 git show HEAD:constraints/trie_segment.sdc > "$PARTITION_OUT/trie_segment.sdc"
 git show HEAD:constraints/trie_segment_scan.sdc > "$PARTITION_OUT/trie_segment_scan.sdc"
 
+# The budget table beside the partition's views, from the specification's tables
+step "partition budget table (flat slack of block run $FIB_LOOKUP_RUN)"
+python3 flow/handoff/budget_table.py doc/specification.rst "$PARTITION_OUT/trie_segment_budget.csv" --run "$FIB_LOOKUP_RUN"
+
 # Copy the block's layout, netlist, parasitics and constraints
 step "block layout, netlist, parasitics and constraints (run $FIB_LOOKUP_RUN)"
 cp "$HANDOFF_BLOCK/final.gds" "$BLOCK_OUT/fib_lookup.gds"

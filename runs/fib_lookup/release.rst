@@ -1,15 +1,15 @@
-Block release run (run 33)
+Block release run (run 35)
 ==========================
 
-The release run judges block run 33 with the release bars, under which an open item fails. It
-ran on the working tree of the commit that records run 33, with its pending rows, after the
-``--record`` sign-off of the same layout::
+The release run judges block run 35 with the release bars, under which an open item fails. It
+ran on the working tree that records run 35, with its pending rows, after the ``--record``
+sign-off of the same layout::
 
-   signoff run signoff/fib_lookup.toml --release -j 11 --out build/signoff-runs/fib_lookup-release
+   signoff run signoff/fib_lookup.toml -j 10 --release --out build/signoff-runs/fib_lookup-release
 
-The verdict::
+It took 29 minutes at 10 cores, beside the hand-off. The verdict::
 
-   FAIL  lvs          6 of 7 items passed, 277 s
+   FAIL  lvs          6 of 7 items passed, 616 s
          fail wells: 884 n-wells reach no tap (fill every row): 266.136,167.94 um, 266.136,164.16 um, 266.136,159.84 um, 266.136,167.4 um, 266.136,149.04 um and 879 more
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF FAIL fib_lookup (not signed off): 29 passed; failed: lvs; not applicable: frozen, antenna, rebuilt, faults
@@ -21,11 +21,14 @@ against the block's own taps only, while every one of them touches the partition
 them. The ``record`` check compared the run's figures with those that the ``--record`` run had
 just written to runs/signoff.csv, and all 18 matched.
 
-The ``--record`` run of the same layout (11 cores) gave SIGNOFF OPEN with 28 checks passed and
-lvs open on its row. Its figures: setup +9.3 ps at SS, hold +10.1 ps at FF, power 142.4 mW at TT,
-static drop 1.83% on VDD and 1.91% on VSS (worst in ``u_dst_lo``), the DRC deck passed on 212 of
-the die's 1,058 windows as it samples, and the mutant check passed with four survivors
+The ``--record`` run of the same layout (10 cores, 26 minutes) gave SIGNOFF OPEN with 28 checks
+passed and lvs open on its row. Its figures: setup +14.2 ps at SS, hold +9.8 ps at FF, slew
+297.1 ps at SS, clock slew 54.3 ps at TT, port skew 38.4 ps at SS, power 142.4 mW at TT, static
+drop 1.83% on VDD and 1.91% on VSS (worst in ``u_dst_lo``), the DRC deck passed on 212 of the
+die's 1,058 windows as it samples, and the mutant check passed with four survivors
 (runs/function/bench_and_mutants.rst, section Survivors).
 
-Run 32, the layout before the fifth ECO round, gave the same verdict (29 passed, lvs failed on
-``wells``) with setup +5.5 ps and hold +10.1 ps.
+Run 33 (run 29's layout after five ECO rounds, built with the clock tree's mirroring step) gave
+the same verdict (29 passed, lvs failed on ``wells``) with setup +9.3 ps and hold +10.1 ps. Run
+34, the current flow's layout before its third round ran again, was not given a release run:
+its ``--record`` run had failed on slew.

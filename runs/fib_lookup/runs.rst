@@ -508,3 +508,28 @@ which sign-off times in the shift mode.
      - 0
      - 16,208
      - `ECO rounds <eco_rounds.rst>`_
+   * - 34
+     - The current flow from an empty build folder: clock tree without the mirroring step,
+       detailed route (0 violations) and three ECO rounds (656, 127 and 466 nets changed, each
+       routed with 0 violations), full sign-off SIGNOFF FAIL on slew at one read-back register
+       (335.3 ps), flat timing misses hold by 1.8 ps at FF
+     - Routed
+     -
+     - +9.7
+     -
+     - +8.8
+     - 0
+     - 16,425
+     - `Clean build <../clean_build.rst>`_
+   * - 35
+     - Run 34's third ECO round again, with a repeater on the 168 um read-back wire and a 30 ps
+       input hold guard (167 endpoints; 843 nets changed, 0 violations), full sign-off SIGNOFF
+       OPEN on the n-well taps item only, flat timing passes
+     - Routed
+     -
+     - +14.2
+     -
+     - +9.8
+     - 0
+     - 16,618
+     - `Clean build <../clean_build.rst>`_

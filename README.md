@@ -9,51 +9,46 @@ software updates every table through a four-phase register port while lookups fl
 The trie segment `trie_segment` is a hardened partition placed four times in the block
 (`u_dst_hi`, `u_dst_lo`, `u_src_hi`, `u_src_lo`). The design holds 41 SRAMs.
 
-![Routed block (run 33, run 29's layout after five ECO rounds): four trie segments around the spine, signals over the lower segments on M7, the band along the south edge and the table memories in the east column](runs/fib_lookup/fib_lookup_routed.png)
+![Routed block (run 35, the current flow from an empty build folder with three ECO rounds): four trie segments around the spine, signals over the lower segments on M7, the band along the south edge and the table memories in the east column](runs/fib_lookup/fib_lookup_routed.png)
 
 ## Release 1.0
 
-Release 1.0 is the design and flow of commit 1428e09, which records block run 33. Its figures come
-from partition run 12 and block run 33, both built by `make` in the main build folder; the
-records name each run's commit.
+Release 1.0 is the design and flow of the commit that adds this paragraph, which records block
+run 35. Its figures come from partition run 12 and block run 35, both built by
+`make` in the main build folder from an empty folder: run 35 is the current flow's block on the
+frozen partition, whose build was carried on from its stamps over three working sessions
+(runs/clean_build.rst, sections Three ECO rounds from an empty folder, Block run 34 and Block
+run 35). Until run 35, release 1.0 named commit 1428e09 and block run 33, a layout that the
+current flow no longer gives.
 
 * `trie_segment` is signed off. `signoff run signoff/trie_segment.toml --release` gave SIGNOFF
-  PASS on run 12's frozen views (29 checks, runs/trie_segment/release.rst).
-* `fib_lookup` is not signed off. `signoff run signoff/fib_lookup.toml --record` on run 33 gave
+  PASS on run 12's frozen views (29 checks, runs/trie_segment/release.rst), repeated on the views
+  rebuilt from an empty folder.
+* `fib_lookup` is not signed off. `signoff run signoff/fib_lookup.toml --record` on run 35 gave
   SIGNOFF OPEN with 28 checks passed: timing, clocks, slew, power, drop and the DRC deck are met,
   and one item is open, the lvs `wells` item. It counts the n-wells that hold a transistor inside
   the four partitions (4 x 221 = 884) and judges them against the block's own taps only, while
   every one of them touches the partition's taps (runs/fib_lookup/wells_item.rst). It stands on a
   'tool:' pending row, and `make wells` stands in. The release run (`--release`) fails on that
   item alone (runs/fib_lookup/release.rst).
-* Flat timing with the one frozen partition in all four places passes (`make flat-timing`):
-  every port group and the block's own paths meet setup at SS (+9.3 ps) and hold at FF
-  (+2.9 ps).
-* `make signoff` from an empty build folder has not run to its end. The clock tree stage did not
-  repeat exactly until it left out `optimize_mirroring` (runs/clean_build.rst, section Cause).
-  Run 33's clock tree was built with that step, so the current flow gives a layout of its own from
-  the clock tree on, and that layout has not reached sign-off. The flow now closes the block in
-  three ECO rounds instead of five, with every step of the five kept, since five took the build
-  from an empty folder to about seven hours (runs/clean_build.rst, section Three ECO rounds from
-  an empty folder). From an empty folder on a new machine, the current flow gave the partition's
-  frozen views and its SIGNOFF PASS again, and repeated the block byte for byte through the clock
-  tree, with the same figures through global route, and byte for byte again through detailed
-  route (0 violations, now at 14 threads). That build ran to its end as block run 34 (flow of
-  commit b80ab3a, recorded by the commit that adds this paragraph): three ECO rounds routed clean,
-  and `signoff run signoff/fib_lookup.toml --record` gave SIGNOFF FAIL with 27 checks passed,
-  setup +9.7 ps, hold +8.8 ps, port skew 37.9 ps and clock slew 54.3 ps. It failed on slew, one
-  read-back register's `D` pin at 335.3 ps against 320 ps (and a buffer output at 320.2 ps), and
-  flat timing misses hold by 1.8 ps on register port inputs at FF (runs/clean_build.rst, section
-  Block run 34). runs/signoff.csv now holds run 34's figures; the table below keeps run 33's.
-  The partition's release run, repeated on the rebuilt views, gave SIGNOFF PASS again.
+* Flat timing with the one frozen partition in all four places passes (`make flat-timing` on
+  run 35): every port group meets setup at SS (at least +70.1 ps) and hold at FF (at least
+  +13.8 ps), and the block's own paths meet setup at SS (+6.9 ps) and hold at FF (+0.3 ps).
+* `make signoff` from an empty build folder has run to its end in stages: the partition and the
+  block through its three ECO rounds (block run 34), then the third round again with two fixes
+  that run 34's sign-off and flat timing called for, a repeater on a long read-back wire and a
+  30 ps input hold guard (block run 35). Each stage is redone only when its inputs' content
+  changes, and the stages repeated exactly where they were run twice (the clock tree, the
+  detailed route, the first ECO round), so the current flow from an empty folder is expected to
+  give run 35; that has not been shown in one run. On this machine the whole build takes about
+  9 hours, more than one working session.
 
 ## Targets and results
 
-Figures come from block run 33 and partition run 12, built by `make` (block run 33 is run 29's
-layout, flow of commit b2bc6ed, taken through three ECO rounds by the flow of commit 6a22415, a
-fourth by the flow of commit b06f9e9 and a fifth by the flow of the commit that records it, and
-signed off with `--record`), and from the runs that
-older rows name (runs/README.rst gathers them).
+Figures come from block run 35 and partition run 12, built by `make` from an empty build folder
+(block run 35 is the flow of commit 0e95ba5, whose third ECO round ran again on run 34's second
+round; signed off with `--record`), and from the runs that older rows name (runs/README.rst
+gathers them).
 Timing before routing uses estimated parasitics. Every memory arc rests on the memories'
 typical-only views, so memory paths are estimates at every stage.
 
@@ -63,27 +58,27 @@ typical-only views, so memory paths are estimates at every stage.
 | Throughput | 15 lookups in 16 cycles | 15.000 | runs/function/bench_and_mutants.rst |
 | Partition setup at SS, 1.0625 GHz, 5% OCV, 28 ps | slack at least 0 | +18.3 ps (routed, signed off, on the rebudget) | trie_segment run 12 |
 | Partition hold at FF, 8 ps | slack at least 0 | +26.8 ps (routed, signed off) | trie_segment run 12 |
-| Block setup at SS, routed, functional | slack at least 0 | met, +9.3 ps (a read-back select into `reg_rdata`); output setup met (+48.2 ps) | fib_lookup run 33, sign-off; runs/fib_lookup/eco_rounds.rst |
-| Block hold, routed | slack at least 0 | met at SS, TT and FF (+10.1 ps at FF) | fib_lookup run 33, sign-off |
-| Block detailed route | no violation | 0 (79.2 min at 12 threads), and 0 after each of five ECO rounds (777, 101, 68, 91 and 59 nets rerouted in 58, 50, 41, 45 and 55 min) | fib_lookup runs 29 to 33 |
-| Block DRC deck | no marker | passed (212 of 1,058 windows, as the deck samples) | fib_lookup run 33, sign-off |
-| Block clock tree | port skew at most 47 ps, clock slew at most 60 ps at TT | met: port skew 39.0 ps at SS, clock slew 35.7 ps at TT | fib_lookup run 33, sign-off; `make clock-report` |
-| Block slew | at most 320 ps | met (319.6 ps at SS); capacitance met | fib_lookup run 33, sign-off |
-| Block sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 28 checks pass, and lvs is open on the `wells` item's 'tool:' row; the release run (`--release`) fails on that item | fib_lookup run 33; runs/fib_lookup/wells_item.rst |
+| Block setup at SS, routed, functional | slack at least 0 | met, +14.2 ps (a read station word into `reg_rdata[58]`); output setup met (+19.1 ps) | fib_lookup run 35, sign-off; runs/clean_build.rst |
+| Block hold, routed | slack at least 0 | met at SS, TT and FF (+9.8 ps at FF) | fib_lookup run 35, sign-off |
+| Block detailed route | no violation | 0 (140.1 min at 14 threads), and 0 after each of three ECO rounds (656, 127 and 843 nets changed, routed in 96.4, 72.0 and 76.2 min) | fib_lookup runs 34 and 35; runs/clean_build.rst |
+| Block DRC deck | no marker | passed (212 of 1,058 windows, as the deck samples) | fib_lookup run 35, sign-off |
+| Block clock tree | port skew at most 47 ps, clock slew at most 60 ps at TT | met: port skew 38.4 ps at SS, clock slew 54.3 ps at TT | fib_lookup run 35, sign-off; `make clock-report` |
+| Block slew | at most 320 ps | met (297.1 ps at SS); capacitance met | fib_lookup run 35, sign-off |
+| Block sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 28 checks pass, and lvs is open on the `wells` item's 'tool:' row; the release run (`--release`) fails on that item | fib_lookup run 35; runs/fib_lookup/wells_item.rst, runs/fib_lookup/release.rst |
 | Static IR drop, partition share | at most 0.5% | 0.256% VDD, 0.404% VSS | trie_segment run 8, sign-off ir passes on run 11 |
-| Static IR drop, block share | at most 2.5% | 1.83% VDD, 1.91% VSS (worst at `u_dst_lo`) | fib_lookup run 33, sign-off |
-| Block power, TT, workload | (recorded) | 142.4 mW | fib_lookup run 33, sign-off |
-| SLVT share | at most 32% of cells | partition 0.0% (routed), block 1.0% of its own cells and 0.3% with the four partitions (routed) | runs/targets/targets.rst; `make targets` on fib_lookup run 33 and trie_segment run 12 |
+| Static IR drop, block share | at most 2.5% | 1.83% VDD, 1.91% VSS (worst at `u_dst_lo`) | fib_lookup run 35, sign-off |
+| Block power, TT, workload | (recorded) | 142.4 mW | fib_lookup run 35, sign-off |
+| SLVT share | at most 32% of cells | partition 0.0% (routed), block 0.5% of its own cells (81 of 16,618) and 0.1% with the four partitions (routed) | `make targets` on fib_lookup run 35 and trie_segment run 12 |
 | Partition utilization | 53% | 53.9% placed with scan, 56.3% routed (reported only) | trie_segment run 12, `make targets` |
 | Partition outline | about 2:1 | 168.048 x 83.160 um (2.02:1) | trie_segment run 4 |
 | Block outline | about 2:1 | 450.036 x 224.910 um (2.001:1) | runs/targets/targets.rst |
 | Gaps between partitions | at most 12 um | spine 10.8 um, column gap 2.16 um | runs/targets/targets.rst |
 | Partition cells (estimate 22,000) | estimate | 4,942 at first synthesis | trie_segment run 1 |
-| Block's own cells (estimate 12,000) | estimate | 9,189 at synthesis, 12,058 placed, 16,384 routed | fib_lookup runs 18 and 21 |
+| Block's own cells (estimate 12,000) | estimate | 9,189 at synthesis, 12,058 placed, 16,384 routed (runs 18 and 21); 16,618 routed (run 35, with tree, repair and ECO buffers) | fib_lookup runs 18, 21 and 35 |
 | Coverage | 90% of lines and branches | block 99.5% and 98.7%, partition 100% | runs/function/bench_and_mutants.rst |
 | Mutants | 26 of 30, 14 of 20 in control | block 28 and 18, partition 27 and 19 | runs/function/bench_and_mutants.rst |
-| Flat timing, four partitions, routed | every port group met | met on the rebudget: every port group meets setup at SS (at least +43.4 ps, the hi instances' write bus) and hold at FF (at least +12.1 ps, `u_dst_hi` read-back); the block's own paths +9.3 ps of setup and +2.9 ps of hold. On the old budget (run 26): hold -13.2 ps, setup -40.1 ps | fib_lookup runs 33 and 26 (`make flat-timing`); tables in the specification, section Partition timing budget |
-| Scan shift through every chain | every chain shifts | both levels' routed netlists pass (5 of 5 runs: both levels shift, and three broken chains are caught) | fib_lookup run 33 (`make scan-check`); runs/scan/final_shift.rst |
+| Flat timing, four partitions, routed | every port group met | met on the rebudget: every port group meets setup at SS (at least +70.1 ps, `u_dst_lo` lookup out) and hold at FF (at least +13.8 ps, `u_dst_hi` read-back); the block's own paths +6.9 ps of setup and +0.3 ps of hold. On the old budget (run 26): hold -13.2 ps, setup -40.1 ps | fib_lookup runs 35 and 26 (`make flat-timing`); tables in the specification, section Partition timing budget |
+| Scan shift through every chain | every chain shifts | both levels' routed netlists pass (5 of 5 runs: both levels shift, and three broken chains are caught) | fib_lookup run 35 (`make scan-check`); runs/scan/final_shift.rst |
 
 ## Closed and open
 
@@ -167,6 +162,19 @@ timing now passes (block setup +9.3 ps, hold +2.9 ps, every port group met), and
 report, the scan shift (5 of 5), the four-state reset, the wells check (5 of 5), the targets
 (9 passed, 1 reported) and `make handoff` pass on it.
 
+Block run 34 is the current flow from an empty build folder: the clock tree without the
+mirroring step and three ECO rounds in place of five. It routed clean and gave SIGNOFF FAIL, on
+slew at one read-back register's `D` pin (335.3 ps, at the end of a 168 um wire from one buffer), and
+flat timing missed hold at FF by 1.8 ps on register port inputs. Block run 35 runs the third
+round again with a repeater halfway along any load's wire that is over 300 ps and more than
+80 um from its driver, and an input hold guard of 30 ps in place of 20 (167 endpoints buffered).
+Its full sign-off (`--record`, runs/signoff.csv) gave SIGNOFF OPEN with 28 checks passed and only
+the `wells` item open: setup +14.2 ps at SS, hold +9.8 ps at FF, slew 297.1 ps at SS, clock
+slew 54.3 ps at TT, port skew 38.4 ps at SS. Flat timing passes (block setup +6.9 ps, hold
++0.3 ps, every port group met), and the clock report, the scan shift (5 of 5), the four-state
+reset, the wells check (5 of 5), the targets (9 passed, 1 reported) and `make handoff` pass on it
+(runs/clean_build.rst, sections Block run 34 and Block run 35).
+
 The RTL is frozen at commit 6703b9a. The specification (section Outlines at RTL freeze) gives
 each level's outline. Any later RTL change needs a reason from a report, a review finding or a
 failing test, and is listed here. None has been made.
@@ -198,9 +206,9 @@ Closed:
   n-well taps of each level's own cells (tests/wells).
 * `make signoff` builds both levels to GDS, runs the full sign-off at both levels and then the
   own checks; the partition's sign-off runs while the block is built on its views.
-* The block's setup, hold, slew, clock slew, port skew and output paths (run 33), after five ECO
-  rounds on the extracted parasitics.
-* Flat timing of the four instances of the frozen partition at SS and FF in both modes (run 33).
+* The block's setup, hold, slew, clock slew, port skew and output paths (run 35, the current
+  flow from an empty build folder), after three ECO rounds on the extracted parasitics.
+* Flat timing of the four instances of the frozen partition at SS and FF in both modes (run 35).
 * The clock tree stage repeats exactly (five runs byte for byte, on three machines), since it no longer runs
   `optimize_mirroring` (runs/clean_build.rst, section Cause).
 * The hand-off views (`make handoff`), with the block abstract's clock pin marked as a clock
@@ -208,46 +216,26 @@ Closed:
   (doc/integration.rst).
 * The partition's release run (`--release`, SIGNOFF PASS).
 
-Open (block run 33, and run 34 where named, each with its pending row where sign-off judges it):
+Open (block run 35, each with its pending row where sign-off judges it):
 
-* Sign-off's lvs `wells` item reads 884 n-wells as untapped at the block on runs 29 to 34 (852 on
-  run 26; a 'tool:' pending row, tried again with signoff 1.6d on run 34). They are the n-wells that hold a
+* Sign-off's lvs `wells` item reads 884 n-wells as untapped at the block on runs 29 to 35 (852 on
+  run 26; a 'tool:' pending row, tried again with signoff 1.6d on run 35). They are the n-wells that hold a
   transistor inside the four partitions, 221 an instance, which the item judges against the
   block's own taps only. Every one of them touches the partition's taps, and the partition passes
   the item on its own stream. A probe with one top-cell n-well joining 70 rows of `u_dst_lo` to a
   block n-well read 814 (runs/fib_lookup/wells_item.rst). `make wells` stands in: every n-well of
   the block's own cells touches a block tap, and every n-well with a transistor touches a tap of
-  its own level.
-* Block run 34, the current flow from an empty build folder, is not signed off (SIGNOFF FAIL):
-  * slew: `u_update_unit.reg_rdata[38]$_DFF_P_/D` reads 335.3 ps at SS (320.2 ps at
-    `place6039/Y`). Its net runs 168 um from a BUFx16f near the driver's end with 39.2 fF of
-    wire, on a route without a detour, so the slew step leaves it, and the rounds' design
-    repair, which rebuffers on estimates of the straight span, changed nothing on it. The third
-    ECO round now puts a repeater halfway along a load's wire over 300 ps and 80 um long; a probe
-    of the changed round on run 34's second-round database placed one, on this pin, but the
-    round has not been routed or signed off.
-  * flat timing: -1.8 ps of hold at FF on ten register port data inputs (`reg_wdata[60]` to
-    `u_update_unit.data_sample[60]` the worst), which already carry the third round's input hold
-    buffers; the 20 ps guard that run 33 passed with did not cover the flat clock offset on this
-    layout. The third round's guard is now 30 ps (167 endpoints buffered in the probe, against
-    35), not yet routed or signed off. Every partition port group meets.
-  * Each needs another ECO round (about 80 minutes of detailed route on this machine) and
-    another sign-off, which did not fit in the working session (runs/clean_build.rst, section
-    Block run 34).
-* Until run 34 the flow's `make signoff` from an empty build folder had not run to its end. The clock tree stage now
-  repeats exactly, but run 33 was built with the mirroring step in place, so the current flow
-  gives a layout of its own from the clock tree on. On an earlier machine that layout reached
-  detailed route without a violation (global route -144.1 ps against run 29's -326.3 ps), and its
-  first two ECO rounds routed clean without a `DRT-1231` stop, leaving -85.8 and then -15.9 ps of
-  functional setup on the flow's extraction; that build folder was lost with the machine. The
-  flow now takes three ECO rounds (runs/clean_build.rst, section Three ECO rounds from an empty
-  folder). On this record's machine, whose router runs about 1.9 times slower, the partition took
-  66 minutes (check_frozen PASS, SIGNOFF PASS), the block repeated through global route (-144.1 ps,
-  15,869 cells) in 79 minutes, and its detailed route came out byte for byte as at 12 threads on
-  the earlier machine (0 violations, 140 minutes at 14 threads). Its three ECO rounds took
-  99.8, 76.7 and 78.9 minutes, and the block's sign-off 26 minutes at 10 cores. At that speed the
-  whole build takes about 9 hours over two working sessions, carried on from its stamps in the
-  surviving build folder, and it ended as run 34 above.
+  its own level. The block's release run fails on this item alone, so the block is not signed
+  off.
+* The block's own hold margin in flat timing is 0.3 ps at FF on run 35 (register port inputs);
+  the block alone reads +9.8 ps. The flat clock offset at the reference register differs from
+  layout to layout (run 33 +2.9 ps with a 20 ps guard, run 34 -1.8 ps with the same guard), so a
+  later layout may need a wider guard again.
+* `make signoff` from an empty build folder takes about 9 hours on this machine (partition 66
+  minutes, block to detailed route about 3.5 hours, three ECO rounds about 4.3 hours, sign-off
+  26 minutes), more than a working session. Run 35 is its result, built in stages from the
+  stamps of one build folder over three working sessions, with only the third round run twice
+  (the second time with the fixes above). It has not run through in one go.
 * The ECO's slew step took every pin of the slew report as a load. After the detailed route the
   report also lists driver pins (45 of 65), and `insert_buffer` given a driver as its load moves
   the driver onto the new buffer's net, which leaves a net with two drivers. The step now takes
@@ -270,7 +258,7 @@ Open (block run 33, and run 34 where named, each with its pending row where sign
 * The floorplan's west column (11.9 um between the die edge and the partitions and the
   next-hop memory) carries every port net, the port registers and the register port, and is
   where global route is crowded. It is the cause behind the read-back detour, and the worst setup
-path (+9.3 ps) is still such a read-back word.
+path of run 35 (+14.2 ps) is still such a read-back word.
 * The partition's routed utilization (56.3%) is outside the 53% +/- 2 window of the
   placed-design check, which applies to the placed database.
 * The locked limits give `cells = 44000` for the partition and `24000` for the block, twice the
@@ -300,17 +288,21 @@ path (+9.3 ps) is still such a read-back word.
 | `make layout` | Both levels to GDS, the partition's views first |
 | `make signoff` | Every level to GDS, the full sign-off at both levels and the project's own checks |
 | `make targets`, `make xcheck`, `make scan-check`, `make flat-timing`, `make wells`, `make clock-report` | The project's own checks on the final databases, netlists and streams |
-| `make handoff` | The views for chip integration, built from the final databases into build/handoff (about 105 s) |
+| `make handoff` | The views for chip integration, built from the final databases into build/handoff (about 4 minutes) |
+| `make handoff-test` | The hand-off's budget table from the specification, and four bad inputs that it must refuse |
 
 `make handoff` writes, under build/handoff, `trie_segment/` (GDS, LEF, Liberty at slow,
 typical and fast, the partition's clock insertion at each corner, netlist, SPEF, its two scan
 chains and both SDC files, copied from the frozen partition after their checksums are compared
-with the partition's run record) and `fib_lookup/` (GDS with the four partitions merged, a LEF
+with the partition's run record, and its budget table, written from the specification's tables
+by flow/handoff/budget_table.py, which `make handoff-test` sees refuse four bad inputs) and `fib_lookup/` (GDS with the four partitions merged, a LEF
 abstract with the signal pins on the west edge, `clk` marked as the clock pin, M1 to M7
 obstructed and the supplies as M8 and M9 pins, Liberty at the three corners, each written in a
 session of its own without a driving cell, netlist, SPEF, the eight scan chains and both SDC
 files), then `MANIFEST.csv` with each file's size, SHA-256, level, run and commit. On run 33 it
-took 82 s, and on run 34 226 s on the slower machine (PASS). doc/integration.rst is the guide to these views for chip integration.
+took 82 s, and on runs 34 and 35 226 s and 188 s on the slower machine (PASS); with the
+budget table, 229 s on run 35. doc/integration.rst is the guide to these views for chip
+integration.
 The SDC files source `/opt/signoff/sdc.tcl` for their port budgets.
 
 The documents are in doc/: the specification (`doc/specification.rst`), the interface
@@ -330,7 +322,7 @@ only Python's standard library.
 
 `.ci/run` checks that the tools are installed and runs `make ci`, which runs:
 
-* the reference model's self-check;
+* the reference model's self-check, and the hand-off's budget table (`make handoff-test`);
 * sign-off's lock, design, bench, coverage and mutants at both levels;
 * the partition's flow through detailed placement, which stops on an unconstrained endpoint,
   a constraint that matches nothing, an illegal macro or an unconnected supply, then its
