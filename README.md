@@ -13,8 +13,7 @@ The trie segment `trie_segment` is a hardened partition placed four times in the
 
 ## Release 1.0
 
-Release 1.0 is the design and flow of the commit that adds this paragraph, which records block
-run 35. Its figures come from partition run 12 and block run 35, both built by
+Release 1.0 is the design and flow of commit 990e3e4, which records block run 35. Its figures come from partition run 12 and block run 35, both built by
 `make` in the main build folder from an empty folder: run 35 is the current flow's block on the
 frozen partition, whose build was carried on from its stamps over three working sessions
 (runs/clean_build.rst, sections Three ECO rounds from an empty folder, Block run 34 and Block
