@@ -300,7 +300,7 @@ obstructed and the supplies as M8 and M9 pins, Liberty at the three corners, eac
 session of its own without a driving cell, netlist, SPEF, the eight scan chains and both SDC
 files), then `MANIFEST.csv` with each file's size, SHA-256, level, run and commit. On run 33 it
 took 82 s, and on runs 34 and 35 226 s and 188 s on the slower machine (PASS); with the
-budget table, 229 s on run 35. doc/integration.rst is the guide to these views for chip
+budget table, 229 s and 247 s on run 35. doc/integration.rst is the guide to these views for chip
 integration.
 The SDC files source `/opt/signoff/sdc.tcl` for their port budgets.
 
@@ -331,4 +331,5 @@ only Python's standard library.
 
 A clean clone with an empty HOME passed in 293 s on 15 cores (commit 5328f00), and in 542 s on
 the slower machine of the current clean build, beside its global route (commit 608dad1); a clean
-clone of commit 0e95ba5 with an empty HOME passed `.ci/run` in 601 s on that machine.
+clone of commit 0e95ba5 with an empty HOME passed `.ci/run` in 601 s on that machine, and one of
+commit 619440b (release 1.0, with the hand-off test) in 685 s.
