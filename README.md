@@ -226,8 +226,9 @@ Open (block run 35, each with its pending row where sign-off judges it):
   the block's own cells touches a block tap, and every n-well with a transistor touches a tap of
   its own level. The block's release run fails on this item alone, so the block is not signed
   off.
-* The block's own hold margin in flat timing is 0.3 ps at FF on run 35 (register port inputs);
-  the block alone reads +9.8 ps. The flat clock offset at the reference register differs from
+* The block's own hold margin in flat timing is 0.3 ps at FF on run 35, on a register port
+  input (`reg_addr[5]` into `u_update_unit.address_sample[5]`, whose clock arrives at 421.9 ps
+  against the reference register's 351.3 ps); the block alone reads at least +9.8 ps. The flat clock offset at the reference register differs from
   layout to layout (run 33 +2.9 ps with a 20 ps guard, run 34 -1.8 ps with the same guard), so a
   later layout may need a wider guard again.
 * `make signoff` from an empty build folder takes about 9 hours on this machine (partition 66
