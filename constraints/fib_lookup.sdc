@@ -39,16 +39,16 @@ set_timing_derate -early 0.90 -cell_delay $table_memories
 set_timing_derate -late 1.10 -cell_delay $table_memories
 
 # Hold the test controls
+# Functional mode holds both low. The shift mode leaves both free: each reaches the
+# test enable of every clock gate (scan_en | test_mode), and OpenSTA passes no clock
+# edge through a clock gate whose test enable is a constant 1, which would leave every
+# gated register untimed. With both free, the shift mode times every chain link and
+# every data path at the 10 ns shift clock.
 if {$mode eq "func"} {
   # The specification requires scan_en low in functional mode, so flops take D.
   set_case_analysis 0 [get_ports scan_en]
   # Functional mode also requires test_mode low, so every clock gate follows its enable.
   set_case_analysis 0 [get_ports test_mode]
-} elseif {$mode eq "shift"} {
-  # Scan shift runs with scan_en high, so every flop takes its scan input.
-  set_case_analysis 1 [get_ports scan_en]
-  # Scan shift also runs with test_mode high, which opens every clock gate.
-  set_case_analysis 1 [get_ports test_mode]
 }
 
 # Drive inputs and load outputs

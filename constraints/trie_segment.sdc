@@ -37,16 +37,16 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # Hold the test controls
+# Functional mode holds both low. The shift mode leaves both free: each reaches the
+# test enable of every clock gate (scan_en | test_mode), and OpenSTA passes no clock
+# edge through a clock gate whose test enable is a constant 1, which would leave every
+# gated register untimed. With both free, the shift mode times every chain link and
+# every data path at the 10 ns shift clock.
 if {$mode eq "func"} {
   # The specification requires scan_en low in functional mode, so flops take D.
   set_case_analysis 0 [get_ports scan_en]
   # Functional mode also requires test_mode low, so every clock gate follows its enable.
   set_case_analysis 0 [get_ports test_mode]
-} elseif {$mode eq "shift"} {
-  # Scan shift runs with scan_en high, so every flop takes its scan input.
-  set_case_analysis 1 [get_ports scan_en]
-  # Scan shift also runs with test_mode high, which opens every clock gate.
-  set_case_analysis 1 [get_ports test_mode]
 }
 
 # Drive inputs and load outputs
@@ -81,8 +81,9 @@ set_input_delay {*}$outside -min 0 $write_inputs
 # Lookup outputs and read-back
 # The rebudget holds both groups after the clock edge: flat hold at FF missed by up to
 # 13.2 ps on the read-back words and 1.6 ps on the lookup outputs, so each minimum
-# output delay is the miss plus 20 ps, negated. Hold does not depend on the period, so
-# the shift mode keeps the same minimum.
+# output delay is the hold miss plus 20 ps, rounded to the nearest 5 ps (33.2 to 35 ps
+# and 21.6 to 20 ps), negated. Hold does not depend on the period, so the shift mode
+# keeps the same minimum.
 set lookup_outputs [get_ports {out_valid out_token out_node_valid out_node[*] out_match_valid out_match[*]}]
 set readback_outputs [get_ports {upd_rvalid upd_rdata[*]}]
 set output_budget [expr {$mode eq "shift" ? 5000 : 565}]
