@@ -323,10 +323,11 @@ after it. Let *R* be the first edge at which ``rst_n`` is sampled high again.
      - Takes accesses
 
 ``res_valid`` and ``reg_ack`` are low from the first edge after ``rst_n`` is sampled low, and a
-lookup in flight gives no result. Reset keeps the contents of the memories and both root
-addresses. Software must write the roots after power-up, before the first lookup. The host's
-duties around a reset are given in the interface specification, section Reset. The four-state
-reset simulation (``make xcheck``) passed on block run 35.
+lookup in flight gives no result. A result or acknowledge driven from the edge that first
+samples ``rst_n`` low is still given, and its access has taken effect. Reset keeps the contents
+of the memories and both root addresses. Software must write the roots after power-up, before
+the first lookup. The host's duties around a reset are given in the interface specification,
+section Reset. The four-state reset simulation (``make xcheck``) passed on block run 35.
 
 The register port is a four-phase handshake with one access in flight at a time. The host holds
 ``reg_write``, ``reg_addr`` and ``reg_wdata`` with ``reg_req`` until ``reg_ack`` rises, and
@@ -424,7 +425,9 @@ The block has two modes. No capture mode is constrained.
 
 All flip-flops of the block and of its partitions are scan flip-flops in eight chains,
 from ``scan_in[j]`` to ``scan_out[j]``. ``test_mode`` opens all clock gates, and the memories
-are not in the chains. The scan shift check holds ``rst_n`` high while it shifts.
+are not in the chains. A shift leaves every register and memory undefined, so after scan test you
+must reset the block and write the tables and both roots again. The scan shift check holds
+``rst_n`` high while it shifts.
 
 The order of each chain is in the chain file ``build/flow/fib_lookup/scan_chains.txt``, which
 the flow wrote at the placement of the build that gave run 35, and against which the

@@ -110,7 +110,7 @@ A request is taken at every edge at which ``req_valid`` is high and the port is 
 reset (see `Reset`_). There is no back-pressure, so a request is never refused in normal
 operation. The upstream parser sends at most 15 requests in any 16 consecutive cycles, which
 leaves at least one idle slot for register accesses. If requests arrive at every edge, every
-request is still looked up and answered. Register accesses then wait for the next idle slot.
+request is still looked up and answered. Register accesses then wait for an idle slot.
 
 A request taken at edge *t* gives ``res_valid`` high for one cycle, driven from edge *t* + 43
 and sampled by the receiver at edge *t* + 44. The latency is therefore 43 cycles for every
@@ -322,22 +322,23 @@ Register port
 The register port is a four-phase handshake. The host drives ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` and raises ``reg_req``, and holds all four until ``reg_ack`` rises. ``reg_rdata``
 is valid while ``reg_ack`` is high. It is the read word for a read and zero for a write. The host
-then lowers ``reg_req``, and the block lowers ``reg_ack`` after it has sampled ``reg_req`` low.
-The block starts no access until it has sampled ``reg_req`` low after the previous
-acknowledge, so an access is never taken twice. A host may register ``reg_ack`` before it
-reacts.
+then lowers ``reg_req``. ``reg_ack`` is driven low from the edge after the one that samples
+``reg_req`` low. The host raises ``reg_req`` for the next access only after it has seen
+``reg_ack`` low. A host may register ``reg_ack`` before it reacts.
 
-Every access is carried out in an idle slot of the lookup pipeline. The block places the access's
-operands on an internal write bus and marks the first idle slot at least two edges later with a
-token. Each memory or
-register acts when the token passes it, and the access completes when the token leaves the last
-pipeline stage. ``reg_ack`` is driven high from edge *s* + 43, where *s* is the edge that took
-the token into the request register, the same edge that would drive a lookup's result. A quarter write to the block
-pointers uses two slots one after the other (see `Ordering`_). With at most 15 requests in 16
-cycles, an access is acknowledged within 64 cycles of ``reg_req`` rising, and a quarter write
-within 128.
+Every access is carried out in an idle slot of the lookup pipeline. The block loads the access's
+operands onto an internal write bus at the edge after the one that samples ``reg_req`` high, and
+marks the first idle slot at least two edges later with a token. Each memory or register acts
+when the token passes it, and the access completes when the token leaves the last pipeline
+stage. ``reg_ack`` is driven high from edge *s* + 43, where *s* is the edge that took the token
+into the request register, the same edge that would drive a lookup's result. A quarter write to
+the block pointers uses two slots one after the other (see `Ordering`_). With at most 15
+requests in 16 cycles, an access is acknowledged within 64 cycles (128 for a quarter write),
+counted from the edge that first samples ``reg_req`` high to the edge that drives ``reg_ack``
+high.
 
 Address bits 21:19 select the unit. Bits that the following tables do not name are ignored.
+Read data bits that the address map does not name are zero.
 
 .. list-table:: Address map
    :header-rows: 1
@@ -450,9 +451,10 @@ request or a register access can be taken.
 
 Reset clears every valid bit and token in the pipeline, the error counters and the last error
 register, and the register port's state. ``res_valid`` and ``reg_ack`` are low from the first
-edge after ``rst_n`` is sampled low, and a lookup in flight produces no result. Reset keeps the
-contents of every memory and both root addresses. Software must write the root addresses before
-the first lookup after power-up.
+edge after ``rst_n`` is sampled low, and a lookup in flight produces no result. A result or
+acknowledge driven from the edge that first samples ``rst_n`` low is still given, and its access
+has taken effect. Reset keeps the contents of every memory and both root addresses. Software
+must write the root addresses before the first lookup after power-up.
 
 Reset aborts a register access. A write that had not been acknowledged may or may not have taken
 effect. The host must lower ``reg_req`` before ``rst_n`` rises and keep it low until edge *R* + 2,
@@ -465,7 +467,8 @@ Scan chains
 Every flip-flop of the block and of its partitions is a scan flop, and the flops form eight
 chains from ``scan_in[j]`` to ``scan_out[j]``. To shift, you hold ``scan_en`` and ``test_mode``
 high and clock ``clk`` at up to 100 MHz. ``test_mode`` opens every clock gate, so gated flops
-shift too. Memories are not in the chains.
+shift too. Memories are not in the chains. A shift leaves every register and memory undefined,
+so after scan test you must reset the block and write the tables and both roots again.
 
 The scan flop has only an inverting output, which drives the next flop's scan input, so each
 stage inverts. A bit sampled from ``scan_in[j]`` at edge *t* is driven on ``scan_out[j]`` from

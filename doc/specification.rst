@@ -272,11 +272,12 @@ Register accesses
 ~~~~~~~~~~~~~~~~~
 
 Every memory has a single port, so an access uses an idle slot of the pipeline. The update unit
-drives the access's operands onto the write bus and marks the next idle slot with a token. The
-memory or register that the address names acts when the token passes it, at the same offset from
-the request register as a lookup would. The access completes when the token leaves the last
-stage, 43 cycles after its slot. Only then does ``reg_ack`` rise and the write bus change, so
-one access is in flight at a time and no token ever meets the operands of another access.
+drives the access's operands onto the write bus and marks with a token the first idle slot at
+least two edges after the bus loads. The memory or register that the address names acts when the
+token passes it, at the same offset from the request register as a lookup would. The access
+completes when the token leaves the last stage, 43 cycles after its slot. Only then does
+``reg_ack`` rise and the write bus change, so one access is in flight at a time and no token ever
+meets the operands of another access.
 
 The 256x256 memories have no write mask. A quarter write is therefore a read-modify-write in two
 idle slots. The first slot reads the row into the staging register next to the memories, and the
@@ -798,7 +799,8 @@ run 19, and setup holds in every group with at least 52.4 ps (the hi instances' 
 whose block side takes 376 ps). The revised budget below is derived from the worst slack over
 the four instances and serves all four. The read-back and lookup outputs must be held after
 the clock, so those groups get a negative minimum output delay of the hold miss plus 20 ps,
-and the write bus gives its block side 35 ps more. The other limits stay.
+rounded to the nearest 5 ps. The write bus gives its block side 35 ps more. The other limits
+stay.
 
 .. list-table:: Partition budget before and after the rebudget (ps, external delay from the mean clock arrival)
    :header-rows: 1
