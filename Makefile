@@ -6,7 +6,7 @@ SIGNOFF_CORES ?= 8
 OUT := build/signoff-runs
 
 .PHONY: help ci ci-model ci-function ci-flow model-check tb-data bench mutants early place-partition place-block checks \
-	bench-levels6 xcheck scan-check flat-timing clock-report wells targets layout signoff handoff handoff-test clean
+	bench-levels6 xcheck scan-check flat-timing clock-report wells targets layout signoff handoff handoff-test constraint-test clean
 
 help:
 	@echo "make ci            the continuous-integration test (README)"
@@ -18,6 +18,7 @@ help:
 	@echo "make signoff       every level to GDS, sign-off and own checks"
 	@echo "make handoff       integration views of both levels and their manifest in build/handoff"
 	@echo "make handoff-test  the hand-off budget table from the specification, and four bad inputs refused"
+	@echo "make constraint-test   every data pin timed in both sign-off modes, and three bad constraint sets caught"
 
 # Reference model
 model-check:
@@ -112,11 +113,15 @@ handoff:
 ci:
 	$(MAKE) -j3 ci-model ci-function ci-flow
 
-ci-model: model-check handoff-test
+ci-model: model-check handoff-test constraint-test
 
 # The hand-off's budget table, and four bad inputs that it must refuse
 handoff-test:
 	FIB_LOOKUP_RUN=$(FIB_LOOKUP_RUN) OUT=$(OUT) bash tests/handoff/run.sh
+
+# Every register and memory data pin timed in both modes, and three bad constraint sets caught
+constraint-test:
+	BUILD_DIR=$(OUT)/constraints bash tests/constraints/run.sh
 
 ci-function:
 	signoff run signoff/fib_lookup.toml -j 6 --only lock,design,bench,coverage,mutants --out $(OUT)/fib_lookup-function

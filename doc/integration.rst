@@ -61,8 +61,11 @@ the constraints.
 
 The constraint files source ``/opt/signoff/sdc.tcl``, which counts the port budgets from the
 mean clock arrival at the block's registers. They take the mode from ``SIGNOFF_MODE``, a Tcl
-variable or an environment variable, which you must set to ``func`` or ``shift``. Left unset,
-they give the layout flow's mode, in which ``scan_en`` and ``test_mode`` are not held.
+variable or an environment variable, which you must set to ``func`` or ``shift``. The ``func``
+mode holds ``scan_en`` and ``test_mode`` low. The ``shift`` mode leaves both free, because the
+timer passes no clock through a clock gate whose test enable is held high, so it times every
+chain link and every data path at the 10 ns shift clock. Left unset, the files give the layout
+flow's mode, which also leaves both free at the functional clock.
 
 Outline and pins
 ----------------

@@ -987,13 +987,16 @@ and nets and 10% on the memories, whose views are typical-only.
    * - ``fib_lookup``
      - ``shift``
      - ``clk``, 10 ns, same uncertainty
-     - Every port 50% of the period. ``scan_en`` and ``test_mode`` are held high.
+     - Every port 50% of the period. ``scan_en`` and ``test_mode`` are left free, since the
+       timer passes no clock through a clock gate whose test enable is held high. Every chain
+       link and every data path is timed at the shift clock.
    * - ``trie_segment``
      - ``func``
      - ``clk``, 0.941 ns, same uncertainty
      - Every signal port 565 ps (the budget above), clock, reset and test ports 50% of the
-       period
+       period. ``scan_en`` and ``test_mode`` are held low.
    * - ``trie_segment``
      - ``shift``
      - ``clk``, 10 ns, same uncertainty
-     - Every port 50% of the period
+     - Every port 50% of the period. ``scan_en`` and ``test_mode`` are left free, as in the
+       block.

@@ -163,15 +163,6 @@ foreach sdc $::env(SDC_FILES) {
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
-# Release the test controls in shift mode
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which would
-# leave every gated register untimed. Leaving both controls free times a superset
-# of the shift paths.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  puts "flat_timing: scan_en and test_mode released from case analysis"
-}
-
 # Clock each partition from its own pin until the block has a tree
 # A generated copy of clk starts at the cells behind each partition's clock pin, with
 # zero latency and transition there as an ideal clock would deliver, and is propagated
