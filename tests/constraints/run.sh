@@ -8,18 +8,41 @@ nldm=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 trap 'echo "constraint test: ERROR at line $LINENO"; exit 1' ERR
 command -v sta >/dev/null || { echo "constraint test: ERROR sta is not on PATH"; exit 1; }
 
-# Synthesize both levels from the RTL
-BUILD_DIR=$build bash tests/flat_timing/quick_synth.sh
-cell_libs="$(ls "$build"/lib/*.lib) $nldm/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib"
-partition_sdc="constraints/trie_segment.sdc constraints/trie_segment_scan.sdc"
-block_sdc="constraints/fib_lookup.sdc constraints/fib_lookup_scan.sdc"
+# Synthesize both levels from the RTL, or take the netlists given
+# Given netlists are mapped to every threshold flavour, so all the slow views are read.
+partition_netlist=${PARTITION_NETLIST:-}
+block_netlist=${BLOCK_NETLIST:-}
+if [ -z "$partition_netlist$block_netlist" ]; then
+  BUILD_DIR=$build bash tests/flat_timing/quick_synth.sh
+  partition_netlist=$build/netlist/trie_segment.v
+  block_netlist=$build/netlist/fib_lookup.v
+  cell_libs="$(ls "$build"/lib/*.lib) $nldm/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib"
+  given=0
+else
+  for file in "$partition_netlist" "$block_netlist"; do
+    [ -s "$file" ] || { echo "constraint test: ERROR netlist $file missing or empty"; exit 1; }
+  done
+  mkdir -p "$build/lib_all"
+  cell_libs=""
+  for vt in LVT RVT SLVT; do
+    for group in AO_${vt}_SS_nldm_211120 INVBUF_${vt}_SS_nldm_220122 OA_${vt}_SS_nldm_211120 SIMPLE_${vt}_SS_nldm_211120; do
+      gzip -dc "$nldm/asap7sc7p5t_$group.lib.gz" > "$build/lib_all/asap7sc7p5t_$group.lib"
+      cell_libs="$cell_libs $build/lib_all/asap7sc7p5t_$group.lib"
+    done
+    cell_libs="$cell_libs $nldm/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib"
+  done
+  given=1
+  echo "constraint test: netlists $partition_netlist and $block_netlist"
+fi
+partition_sdc=${PARTITION_SDC:-constraints/trie_segment.sdc constraints/trie_segment_scan.sdc}
+block_sdc=${BLOCK_SDC:-constraints/fib_lookup.sdc constraints/fib_lookup_scan.sdc}
 mkdir -p "$build/logs"
 
 # Run one level in one mode: 0 when every pin is timed, 2 when one is not, 1 on an error
 endpoints() {
   local name=$1 top=$2 mode=$3 sdc=$4 status=0
-  local netlists=$build/netlist/trie_segment.v
-  [ "$top" = trie_segment ] || netlists="$netlists $build/netlist/fib_lookup.v"
+  local netlists=$partition_netlist
+  [ "$top" = trie_segment ] || netlists="$netlists $block_netlist"
   env NLDM="$nldm" CELL_LIBS="$cell_libs" NETLISTS="$netlists" TOP=$top MODE=$mode SDC_FILES="$sdc" \
     PARTITIONS="u_dst_hi u_dst_lo u_src_hi u_src_lo" \
     sta -no_splash -exit tests/constraints/endpoints.tcl > "$build/logs/$name.log" 2>&1 || status=$?
@@ -41,6 +64,12 @@ for mode in func shift; do
   echo "constraint test: fib_lookup with its partitions, $mode"
   endpoints block_$mode fib_lookup $mode "$block_sdc" || failed=1
 done
+
+if [ $given = 1 ]; then
+  [ $failed = 0 ] && echo "constraint test: PASS on the given netlists (bad inputs run on the quick netlists only)"
+  [ $failed = 0 ] || echo "constraint test: FAIL on the given netlists"
+  exit $failed
+fi
 
 # Bad inputs, each of which must leave pins untimed
 expect_untimed() {
