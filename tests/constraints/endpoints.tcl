@@ -22,8 +22,9 @@ foreach sdc $::env(SDC_FILES) {
 
 # Count the data pins with a setup path and with a hold path
 # A pin that no clock reaches, or whose capture clock is blocked, has an infinite slack.
-# A pin held at a constant has no path to time. Only the block's ties to the partitions
-# make such pins, and they are counted apart.
+# A pin held at a constant has no path to time, and is counted apart. In the quick
+# netlists only the block's ties to the hi partitions make such pins. In a netlist with
+# scan flops, a mode that holds scan_en holds every flop's scan enable too.
 set data_pins [all_registers -data_pins]
 if {[llength $data_pins] == 0} {
   puts "endpoints: ERROR no register or memory data pin in $::env(TOP)"

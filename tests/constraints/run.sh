@@ -19,7 +19,7 @@ if [ -z "$partition_netlist$block_netlist" ]; then
   cell_libs="$(ls "$build"/lib/*.lib) $nldm/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib"
   given=0
 else
-  for file in "$partition_netlist" "$block_netlist"; do
+  for file in "$partition_netlist" $block_netlist; do
     [ -s "$file" ] || { echo "constraint test: ERROR netlist $file missing or empty"; exit 1; }
   done
   mkdir -p "$build/lib_all"
@@ -32,7 +32,7 @@ else
     cell_libs="$cell_libs $nldm/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib"
   done
   given=1
-  echo "constraint test: netlists $partition_netlist and $block_netlist"
+  echo "constraint test: netlists $partition_netlist ${block_netlist:-(no block netlist given, the block is left out)}"
 fi
 partition_sdc=${PARTITION_SDC:-constraints/trie_segment.sdc constraints/trie_segment_scan.sdc}
 block_sdc=${BLOCK_SDC:-constraints/fib_lookup.sdc constraints/fib_lookup_scan.sdc}
@@ -61,6 +61,7 @@ failed=0
 for mode in func shift; do
   echo "constraint test: trie_segment, $mode"
   endpoints partition_$mode trie_segment $mode "$partition_sdc" || failed=1
+  [ -n "$block_netlist" ] || continue
   echo "constraint test: fib_lookup with its partitions, $mode"
   endpoints block_$mode fib_lookup $mode "$block_sdc" || failed=1
 done
