@@ -19,15 +19,15 @@ trie_segment,bench_latency_cycles,43
 trie_segment,bench_lookups_per_16_cycles,15
 trie_segment,bench_traffic_from_ns,68949
 trie_segment,bench_traffic_to_ns,71162.2
-trie_segment,cell_area_um2,1239.55
+trie_segment,cell_area_um2,1245.31
 trie_segment,core_area_um2,13436.9
 trie_segment,die_area_um2,13974.9
 trie_segment,excepted_endpoints,0
-trie_segment,exceptions,4
-trie_segment,hold_slack_ns,0.0268
+trie_segment,exceptions,2
+trie_segment,hold_slack_ns,0.01947
 trie_segment,period_ns,0.941
-trie_segment,power_mw,28.2824
-trie_segment,setup_slack_ns,0.018332
+trie_segment,power_mw,28.282
+trie_segment,setup_slack_ns,0.013665
 trie_segment,synth_cells,4933
-trie_segment,timed_endpoints,5472
-trie_segment,wire_length_um,96191.6
+trie_segment,timed_endpoints,6469
+trie_segment,wire_length_um,96379.6

@@ -10,6 +10,17 @@ set_dont_use $::env(DONT_USE)
 set_dont_use $::env(SLVT_CELLS)
 estimate_parasitics -placement
 
+# Buffer the test controls at their pins
+# Every other input already meets a register or a buffer. These two fan out to logic and
+# switch in scan test, so each gets a buffer beside its pin, which legalization moves into a row.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach port {scan_en test_mode} {
+    set box [[$block findBTerm $port] getBBox]
+    set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $port -location $location -buffer_name ${port}_port
+}
+
 # Repair slew, capacitance and fanout, then legalize. Repair drops buffers on nets
 # that cross the memories, up to 42 um from the nearest row, so legalization gets a
 # reach of 200 rows instead of the default 100.
