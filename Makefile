@@ -103,7 +103,7 @@ signoff:
 # Views for chip integration from the frozen partition and the block's final databases
 HANDOFF_DIR ?= build/handoff
 HANDOFF_BLOCK ?= build/flow/fib_lookup
-TRIE_SEGMENT_RUN ?= 12
+TRIE_SEGMENT_RUN ?= 13
 FIB_LOOKUP_RUN ?= 35
 handoff:
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_BLOCK=$(HANDOFF_BLOCK) TRIE_SEGMENT_RUN=$(TRIE_SEGMENT_RUN) \

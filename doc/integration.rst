@@ -10,11 +10,12 @@ that is balanced against its insertion delay, and connect its ports to the heade
 action stage and the host's register bus. The function of each port is defined in the interface
 specification, section Block ports.
 
-Figures in this document come from block run 35 (the flow of commit 0e95ba5 from an empty build
-folder: the clock tree, detailed route and three rounds of the post-route ECO) and partition run
-12, unless another run is named. The block is not signed off
-yet. Its open items and the figures that the next block run will change are gathered in the
-section Known limitations and open items.
+Block figures in this document come from block run 35 (the flow of commit 0e95ba5 from an
+empty build folder: the clock tree, detailed route and three rounds of the post-route ECO), which
+is built on partition run 12. Partition figures come from partition run 13, the frozen
+partition, unless another run is named. The block is not signed off yet, and it has not yet been
+built on partition run 13. Its open items and the figures that the next block run will change
+are gathered in the section Known limitations and open items.
 
 Hand-off views
 --------------
@@ -229,9 +230,9 @@ kit's views.
    * - ``trie_segment``
      - 0.5%
      - 3.5
-     - 0.256%
+     - 0.255%
      - 0.404%
-     - Partition run 8, and ir passes again in the sign-off of partition run 12
+     - Partition run 13, sign-off
    * - ``fib_lookup``
      - 2.5%
      - 17.5
@@ -251,8 +252,9 @@ Clock
 ``clk`` is the only clock. It runs at 1.0625 GHz (941 ps) in the ``func`` mode and at 100 MHz
 in the ``shift`` mode. Inside the block a balanced trunk takes it to the clock pins of the four
 partitions, and one register tree serves the block's registers and memories. The insertion of
-that tree is set to the trunk plus the partition's internal insertion, which is 213.9 ps at SS,
-159.8 ps at TT and 129.1 ps at FF in partition run 12.
+that tree is set to the trunk plus the partition's internal insertion, which is 215.9 ps at SS,
+161.8 ps at TT and 131.0 ps at FF in partition run 13 (run 35 was balanced to partition run
+12's 213.9, 159.8 and 129.1 ps).
 
 The figures for balancing come from the clock report (``make clock-report``,
 ``build/clock_report/clock_report.txt``), which times the block's final netlist with both
@@ -503,12 +505,16 @@ Scan chains) explains. The scan shift check (``make scan-check``) passed on the 
 of run 35. All chains of both levels shifted as ordered, and the three
 chains that the check breaks on purpose were caught (5 of 5 runs). The simulation has no cell
 delays, so it shows connectivity and order only, and shift timing rests on sign-off in the
-``shift`` mode.
+``shift`` mode. The partition's sign-off in that mode times every chain link (partition run 13:
++4.54 ns of setup at SS and +19.5 ps of hold at FF). The block's sign-off of run 35 ran on
+constraints whose ``shift`` mode held both test controls at 1 and so timed no gated register.
+The block's ``shift`` mode has not yet been signed off on the current constraints.
 
 Known limitations and open items
 --------------------------------
 
-The block is not signed off. The full sign-off of block run 35 (``signoff run
+The block is not signed off, and it has not yet been built on the frozen partition (run 13)
+or signed off on the current constraints. The full sign-off of block run 35 (``signoff run
 signoff/fib_lookup.toml --record``) gave SIGNOFF OPEN with 28 checks passed and only lvs open,
 on the ``wells`` item's pending row, and the release run (``--release``) fails on that item.
 Setup (+14.2 ps at SS), hold (+9.8 ps at FF), slew (297.1 ps at SS), clock slew (54.3 ps at TT),

@@ -827,12 +827,14 @@ stay.
      - 565 / -20
 
 The revised set is the partition's constraint set from partition run 12 on. The partition was
-rebuilt on it and signed off (setup +18.3 ps at SS, hold +26.8 ps at FF), and its views are
-frozen from that run; the block, the flat timing and the hand-off use them in all four places.
-The write bus keeps 341 ps inside the partition, which is where its setup slack went (run 11:
-+50.1 ps). Block run 29 is the first block routed on the frozen partition, and run 33 was the
-same layout after five rounds of its post-route ECO. Block run 35 is the current flow's layout
-from an empty build folder (three ECO rounds). Its flat slack on the new budget is below.
+rebuilt on it and signed off (setup +18.3 ps at SS, hold +26.8 ps at FF). The write bus keeps
+341 ps inside the partition, which is where its setup slack went (run 11: +50.1 ps). Partition
+run 13, on the same budget with a buffer at each test control pin, is signed off with setup
++13.7 ps at SS and hold +19.5 ps at FF, and its views are frozen. The block, the flat timing
+and the hand-off use them in all four places. Block runs 29 to 35 are routed on partition
+run 12. Block run 35 is the current flow's layout from an empty build folder (three ECO rounds)
+on partition run 12, and its flat slack on the new budget is below. The flat slack on
+partition run 13 will come from the next block run.
 
 .. list-table:: Flat slack on the routed block of run 35, new budget, SS setup and FF hold (ps)
    :header-rows: 1

@@ -147,6 +147,15 @@ estimates. Area is standard-cell area without taps, fill and memories, where the
      - 0
      - 0 (router); deck passed
      - 10,751 cells
+   * - trie_segment 13
+     - Routed with buffers at the test control pins, SIGNOFF PASS on the constraints whose
+       ``shift`` mode leaves ``scan_en`` and ``test_mode`` free, views frozen
+     - +13.7 (sign-off)
+     - 0
+     - +19.5 (sign-off)
+     - 0
+     - 0 (router); deck passed
+     - 10,729 cells
    * - fib_lookup 29
      - Routed on the frozen partition, first ECO round, full sign-off (open: timing, port
        skew, slew, n-well taps)
@@ -210,7 +219,8 @@ reverted (``fib_lookup/station_fences.rst``).
 
 Other records: ``function/bench_and_mutants.rst`` (bench, coverage and mutants at both
 levels), ``flat_timing/first_flat.rst`` and ``flat_timing/placed_block.rst`` (flat timing of the
-block with four partition instances), ``scan/final_shift.rst`` (scan shift on final netlists),
+block with four partition instances), ``scan/final_shift.rst`` (scan shift on final netlists), ``scan/shift_mode.rst`` (shift mode
+timing through the clock gates),
 ``targets/targets.rst`` (targets outside sign-off), and for the block
 ``fib_lookup/global_route.rst``, ``fib_lookup/clock_tree.rst``, ``fib_lookup/scan_order.rst``
 and ``fib_lookup/routed.rst``.

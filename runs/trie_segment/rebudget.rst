@@ -116,3 +116,5 @@ bit of geometry changed and a SPEF with one value changed were seen to fail it.
    * - ``views/trie_segment.spef``
      - ``b86477989539836ffb21ddfcc7b760b4187d8f69e25dc920cefa49b70eeab446``
      - ``256dff5b755a3881faf64364b358d5c99ddf3bcc1ef1896365efe3a9ae9179ac``
+
+Run 13 replaced these views, with a buffer at each test control pin (port_buffers.rst).

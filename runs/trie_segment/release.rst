@@ -1,5 +1,5 @@
-Partition release run (run 12)
-==============================
+Partition release runs (runs 12 and 13)
+=======================================
 
 The release run judges the frozen views of partition run 12 with the release bars, under
 which an open item fails. It ran on commit 8d21d3a, whose partition flow, constraints and
@@ -48,3 +48,25 @@ The verdict::
 Its figures are those of run 12 (setup +18.3 ps, hold +26.8 ps, power 28.28 mW), and the
 ``record`` check matched all 18 against runs/signoff.csv. The run took 41 minutes at 2 cores
 behind the router, against 13 at 3 cores alone.
+
+Release run on run 13
+---------------------
+
+Partition run 13 (runs/trie_segment/port_buffers.rst) was judged the same way, on commit
+cb00239 with the constraints whose ``shift`` mode leaves both test controls free, right after
+its sign-off with ``--record``::
+
+   signoff run signoff/trie_segment.toml -j 6 --release --out build/signoff-runs/trie_segment-release
+
+The verdict::
+
+   PASS  slack        36 of 36 items passed, 36 s
+   PASS  drc          3 of 3 items passed, 376 s
+   PASS  mutants      2 of 2 items passed, 434 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS trie_segment: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures are those of run 13 (setup +13.7 ps, hold +19.5 ps, power 28.28 mW), and the
+``record`` check matched all 18 against runs/signoff.csv. The deck ran on 36 of 153 windows and
+left 27,693 markers in the 12 rules that stock blocks break too unjudged. The same four mutants
+survived.

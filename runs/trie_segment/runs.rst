@@ -146,3 +146,14 @@ arc is an estimate. Cells and cell area leave out taps, endcaps and fill. DRC is
      - 1,240
      - 10,751
      - `Partition rebuilt on the rebudget <rebudget.rst>`_
+   * - 13
+     - Rebuilt with a buffer at the ``scan_en`` and ``test_mode`` pins, which switch in the
+       ``shift`` mode that now leaves them free; SIGNOFF PASS, views frozen
+     - +13.7
+     - 0
+     - +19.5
+     - 0
+     - 0
+     - 1,245
+     - 10,729
+     - `Test control buffers <port_buffers.rst>`_

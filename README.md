@@ -11,43 +11,50 @@ The trie segment `trie_segment` is a hardened partition placed four times in the
 
 ![Routed block (run 35, the current flow from an empty build folder with three ECO rounds): four trie segments around the spine, signals over the lower segments on M7, the band along the south edge and the table memories in the east column](runs/fib_lookup/fib_lookup_routed.png)
 
-## Release 1.0
+## State of the design
 
-Release 1.0 is the design and flow of commit 990e3e4, which records block run 35. Its figures come from partition run 12 and block run 35, both built by
-`make` in the main build folder from an empty folder: run 35 is the current flow's block on the
-frozen partition, whose build was carried on from its stamps over three working sessions
-(runs/clean_build.rst, sections Three ECO rounds from an empty folder, Block run 34 and Block
-run 35). Until run 35, release 1.0 named commit 1428e09 and block run 33, a layout that the
-current flow no longer gives.
+The current constraints time every chain link in the `shift` mode: they leave `scan_en` and
+`test_mode` free there, since a constant 1 on either stops the clock at every clock gate in
+the timer (runs/scan/shift_mode.rst). Freed, both controls switch in that mode, so sign-off
+asked for a buffer at each of the partition's two test control pins, and the partition was
+rebuilt with them (partition run 13). The block has not yet been built on partition run 13.
 
-* `trie_segment` is signed off. `signoff run signoff/trie_segment.toml --release` gave SIGNOFF
-  PASS on run 12's frozen views (29 checks, runs/trie_segment/release.rst), repeated on the views
-  rebuilt from an empty folder.
-* `fib_lookup` is not signed off. `signoff run signoff/fib_lookup.toml --record` on run 35 gave
-  SIGNOFF OPEN with 28 checks passed: timing, clocks, slew, power, drop and the DRC deck are met,
-  and one item is open, the lvs `wells` item. It counts the n-wells that hold a transistor inside
+* `trie_segment` is signed off on the current flow. `signoff run signoff/trie_segment.toml
+  --record` gave SIGNOFF PASS (28 checks) on partition run 13, and `--release` gave SIGNOFF
+  PASS too (runs/trie_segment/port_buffers.rst, runs/trie_segment/release.rst). Its views are
+  frozen with their checksums in runs/trie_segment/port_buffers.rst.
+* `fib_lookup` is not signed off. Its last layout, block run 35, is built on partition run 12,
+  and its sign-off ran on the constraints whose `shift` mode held both test controls at 1. On
+  the block's quick netlist that mode timed 518 of the block's own 4,190 register and memory
+  data pins. Block run 36, the current flow on partition run 13, is being built; its sign-off
+  in both modes, flat timing and the hand-off have not run yet. Until they have, the block's
+  figures below are those of run 35.
+* On run 35, `signoff run signoff/fib_lookup.toml --record` gave SIGNOFF OPEN with 28 checks
+  passed: timing in the `func` mode, clocks, slew, power, drop and the DRC deck are met, and
+  one item is open, the lvs `wells` item. It counts the n-wells that hold a transistor inside
   the four partitions (4 x 221 = 884) and judges them against the block's own taps only, while
   every one of them touches the partition's taps (runs/fib_lookup/wells_item.rst). It stands on a
-  'tool:' pending row, and `make wells` stands in. The release run (`--release`) fails on that
+  'tool:' pending row, and `make wells` stands in. The release run (`--release`) failed on that
   item alone (runs/fib_lookup/release.rst).
-* Flat timing with the one frozen partition in all four places passes (`make flat-timing` on
-  run 35): every port group meets setup at SS (at least +70.1 ps) and hold at FF (at least
-  +13.8 ps), and the block's own paths meet setup at SS (+6.9 ps) and hold at FF (+0.3 ps).
-* `make signoff` from an empty build folder has run to its end in stages: the partition and the
-  block through its three ECO rounds (block run 34), then the third round again with two fixes
-  that run 34's sign-off and flat timing called for, a repeater on a long read-back wire and a
-  30 ps input hold guard (block run 35). Each stage is redone only when its inputs' content
-  changes, and the stages repeated exactly where they were run twice (the clock tree, the
-  detailed route, the first ECO round), so the current flow from an empty folder is expected to
-  give run 35; that has not been shown in one run. On this machine the whole build takes about
-  9 hours, more than one working session.
+* Flat timing on run 35, with partition run 12 in all four places, passed (`make flat-timing`):
+  every port group meets setup at SS (at least +70.1 ps) and hold at FF (at least +13.8 ps),
+  and the block's own paths meet setup at SS (+6.9 ps) and hold at FF (+0.3 ps). Its `shift`
+  run already left both test controls free.
+* Release 1.0 is commit 990e3e4 (partition run 12, block run 35). Its `shift` mode constraints
+  are the ones that held both test controls at 1, so its shift-mode sign-off did not time the
+  gated registers, and its partition views lack the test control buffers. The next release
+  needs block run 36 signed off.
+* `make signoff` from an empty build folder has run to its end only in stages (runs 34 and 35,
+  runs/clean_build.rst). On this machine the whole build takes about 9 hours, more than one
+  working session.
 
 ## Targets and results
 
-Figures come from block run 35 and partition run 12, built by `make` from an empty build folder
-(block run 35 is the flow of commit 0e95ba5, whose third ECO round ran again on run 34's second
-round; signed off with `--record`), and from the runs that older rows name (runs/README.rst
-gathers them).
+Partition figures come from partition run 13 (the flow of commit cb00239, signed off with
+`--record`). Block figures come from block run 35, built by `make` from an empty build folder
+on partition run 12 (the flow of commit 0e95ba5, whose third ECO round ran again on run 34's
+second round; signed off with `--record` on the constraints before the `shift` mode change),
+and from the runs that older rows name (runs/README.rst gathers them).
 Timing before routing uses estimated parasitics. Every memory arc rests on the memories'
 typical-only views, so memory paths are estimates at every stage.
 
@@ -55,16 +62,17 @@ typical-only views, so memory paths are estimates at every stage.
 |---|---|---|---|
 | Latency, request port to result port | at most 49 cycles | 43 (35 at six levels) | runs/function/bench_and_mutants.rst; `make bench-levels6` |
 | Throughput | 15 lookups in 16 cycles | 15.000 | runs/function/bench_and_mutants.rst |
-| Partition setup at SS, 1.0625 GHz, 5% OCV, 28 ps | slack at least 0 | +18.3 ps (routed, signed off, on the rebudget) | trie_segment run 12 |
-| Partition hold at FF, 8 ps | slack at least 0 | +26.8 ps (routed, signed off) | trie_segment run 12 |
+| Partition setup at SS, 1.0625 GHz, 5% OCV, 28 ps | slack at least 0 | +13.7 ps (routed, signed off, on the rebudget) | trie_segment run 13 |
+| Partition hold at FF, 8 ps | slack at least 0 | +19.5 ps (routed, signed off) | trie_segment run 13 |
+| Shift mode at 100 MHz, setup at SS and hold at FF, every data pin timed | slack at least 0 | partition met: +4.54 ns and +19.5 ps, 6,469 timed endpoints; block not yet signed off on the current constraints | trie_segment run 13; runs/scan/shift_mode.rst |
 | Block setup at SS, routed, functional | slack at least 0 | met, +14.2 ps (a read station word into `reg_rdata[58]`); output setup met (+19.1 ps) | fib_lookup run 35, sign-off; runs/clean_build.rst |
-| Block hold, routed | slack at least 0 | met at SS, TT and FF (+9.8 ps at FF) | fib_lookup run 35, sign-off |
+| Block hold, routed | slack at least 0 | met in the `func` mode at SS, TT and FF (+9.8 ps at FF) | fib_lookup run 35, sign-off |
 | Block detailed route | no violation | 0 (140.1 min at 14 threads), and 0 after each of three ECO rounds (656, 127 and 843 nets changed, routed in 96.4, 72.0 and 76.2 min) | fib_lookup runs 34 and 35; runs/clean_build.rst |
 | Block DRC deck | no marker | passed (212 of 1,058 windows, as the deck samples) | fib_lookup run 35, sign-off |
 | Block clock tree | port skew at most 47 ps, clock slew at most 60 ps at TT | met: port skew 38.4 ps at SS, clock slew 54.3 ps at TT | fib_lookup run 35, sign-off; `make clock-report` |
 | Block slew | at most 320 ps | met (297.1 ps at SS); capacitance met | fib_lookup run 35, sign-off |
 | Block sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 28 checks pass, and lvs is open on the `wells` item's 'tool:' row; the release run (`--release`) fails on that item | fib_lookup run 35; runs/fib_lookup/wells_item.rst, runs/fib_lookup/release.rst |
-| Static IR drop, partition share | at most 0.5% | 0.256% VDD, 0.404% VSS | trie_segment run 8, sign-off ir passes on run 11 |
+| Static IR drop, partition share | at most 0.5% | 0.255% VDD, 0.404% VSS | trie_segment run 13, sign-off |
 | Static IR drop, block share | at most 2.5% | 1.83% VDD, 1.91% VSS (worst at `u_dst_lo`) | fib_lookup run 35, sign-off |
 | Block power, TT, workload | (recorded) | 142.4 mW | fib_lookup run 35, sign-off |
 | SLVT share | at most 32% of cells | partition 0.0% (routed), block 0.5% of its own cells (81 of 16,618) and 0.1% with the four partitions (routed) | `make targets` on fib_lookup run 35 and trie_segment run 12 |
@@ -174,6 +182,17 @@ slew 54.3 ps at TT, port skew 38.4 ps at SS. Flat timing passes (block setup +6.
 reset, the wells check (5 of 5), the targets (9 passed, 1 reported) and `make handoff` pass on it
 (runs/clean_build.rst, sections Block run 34 and Block run 35).
 
+The `shift` mode of both constraint files held `scan_en` and `test_mode` at 1, and the timer
+passes no clock through a clock gate whose test enable is a constant 1, so sign-off's `shift`
+mode timed no gated register at either level (894 of the partition's 1,644 data pins on its
+quick netlist). The mode now leaves both free (runs/scan/shift_mode.rst). Partition run 12,
+rebuilt from an empty folder and identical to its frozen views, then passed timing in both modes
+and failed sign-off's electrical item, since both controls now switch and met the test-enable
+gate without a buffer. Partition run 13 adds a buffer at each of the two pins and gives SIGNOFF
+PASS: setup +13.7 ps at SS and hold +19.5 ps at FF in `func`, +4.54 ns and +19.5 ps in `shift`
+(runs/trie_segment/port_buffers.rst). Its views are frozen, and the block is being rebuilt on
+them (block run 36).
+
 The RTL is frozen at commit 6703b9a. The specification (section Outlines at RTL freeze) gives
 each level's outline. Any later RTL change needs a reason from a report, a review finding or a
 failing test, and is listed here. None has been made.
@@ -185,13 +204,16 @@ Closed:
 * Reference model with its self-check, and the project's rule sets (tests/cases).
 * RTL of both levels at full size, the testbench (nine runs, BENCH PASS), the six-level run,
   coverage and mutants at both levels, all in CI.
-* Constraints for `func` and `shift` at both levels, with scan ports in a second SDC.
+* Constraints for `func` and `shift` at both levels, with scan ports in a second SDC. The
+  `shift` mode leaves both test controls free, and `make constraint-test` (in CI) shows every
+  register and memory data pin of both levels with a setup and a hold path in each mode and
+  catches three bad constraint sets (runs/scan/shift_mode.rst).
 * The partition from RTL to GDS and hand-off views (LEF, Liberty at three corners each written
   in a session of its own, netlist, SPEF, SDC), with scan swapped in and two chains stitched by
-  placement, signed off with its figures in runs/signoff.csv (run 12, on the one rebudget,
-  views frozen).
-* The one partition rebudget: derived from run 26's flat timing, applied, signed off and
-  frozen (partition run 12).
+  placement and a buffer at each test control pin, signed off in both modes with its figures
+  in runs/signoff.csv (run 13, on the one rebudget, views frozen).
+* The one partition rebudget: derived from run 26's flat timing, applied and signed off
+  (partition run 12, and run 13 on the same budget).
 * The pin orders of both levels as committed tables (doc/pins), written by
   flow/common/pin_table.py and held by each level's placed-design check.
 * The block from RTL to GDS (run 21): floorplan, scan swap, eight chains through the
@@ -205,17 +227,23 @@ Closed:
   n-well taps of each level's own cells (tests/wells).
 * `make signoff` builds both levels to GDS, runs the full sign-off at both levels and then the
   own checks; the partition's sign-off runs while the block is built on its views.
-* The block's setup, hold, slew, clock slew, port skew and output paths (run 35, the current
-  flow from an empty build folder), after three ECO rounds on the extracted parasitics.
-* Flat timing of the four instances of the frozen partition at SS and FF in both modes (run 35).
+* The block's setup, hold, slew, clock slew, port skew and output paths in the `func` mode
+  (run 35, on partition run 12), after three ECO rounds on the extracted parasitics.
+* Flat timing of the four instances of partition run 12 at SS and FF in both modes (run 35).
 * The clock tree stage repeats exactly (five runs byte for byte, on three machines), since it no longer runs
   `optimize_mirroring` (runs/clean_build.rst, section Cause).
 * The hand-off views (`make handoff`), with the block abstract's clock pin marked as a clock
   and the frozen partition checked against its record, and the integration notes
   (doc/integration.rst).
-* The partition's release run (`--release`, SIGNOFF PASS).
+* The partition's release run (`--release`, SIGNOFF PASS on run 13).
 
-Open (block run 35, each with its pending row where sign-off judges it):
+Open (each with its pending row where sign-off judges it):
+
+* The block on partition run 13 and the current constraints (block run 36) is being built. Its
+  sign-off in both modes, flat timing, the own checks on its final netlists and `make handoff`
+  have not run. Until then the block's figures are run 35's, whose `shift` mode sign-off did
+  not time the gated registers, and `make handoff` has no block run that matches the frozen
+  partition (run 35's stream holds partition run 12).
 
 * Sign-off's lvs `wells` item reads 884 n-wells as untapped at the block on runs 29 to 35 (852 on
   run 26; a 'tool:' pending row, tried again with signoff 1.6d on run 35). They are the n-wells that hold a
@@ -290,6 +318,7 @@ path of run 35 (+14.2 ps) is still such a read-back word.
 | `make targets`, `make xcheck`, `make scan-check`, `make flat-timing`, `make wells`, `make clock-report` | The project's own checks on the final databases, netlists and streams |
 | `make handoff` | The views for chip integration, built from the final databases into build/handoff (about 4 minutes) |
 | `make handoff-test` | The hand-off's budget table from the specification, and four bad inputs that it must refuse |
+| `make constraint-test` | Every register and memory data pin of both levels timed for setup and hold in each sign-off mode, on netlists synthesized from the RTL, and three bad constraint sets caught |
 
 `make handoff` writes, under build/handoff, `trie_segment/` (GDS, LEF, Liberty at slow,
 typical and fast, the partition's clock insertion at each corner, netlist, SPEF, its two scan
@@ -322,7 +351,8 @@ only Python's standard library.
 
 `.ci/run` checks that the tools are installed and runs `make ci`, which runs:
 
-* the reference model's self-check, and the hand-off's budget table (`make handoff-test`);
+* the reference model's self-check, the hand-off's budget table (`make handoff-test`) and the
+  timed endpoints of both levels in each sign-off mode (`make constraint-test`);
 * sign-off's lock, design, bench, coverage and mutants at both levels;
 * the partition's flow through detailed placement, which stops on an unconstrained endpoint,
   a constraint that matches nothing, an illegal macro or an unconnected supply, then its
