@@ -7,8 +7,8 @@ order and hold repair), global route with repair (commit 66cebc1, record Global 
 detailed route, fill, extraction and stream. The final stage is that of commit 9d5f04f (net
 renaming and the V6 via arrays, below).
 
-.. image:: fib_lookup_routed.png
-   :alt: Routed block: signals cross the lower partitions on M7, the band and the east column carry the rest
+.. image:: fib_lookup_routed_run19.png
+   :alt: Routed block of run 19: signals cross the lower partitions on M7, the band and the east column carry the rest
 
 Detailed route
 --------------
