@@ -497,6 +497,42 @@ Sign-off's timing: setup +14.2 ps at SS (``u_read_station.g_segment[0].stored[58
 (``u_table_stage.block_read[34]`` to ``u_read_station.block_word[34]``), port skew 38.4, 30.7
 and 26.9 ps at SS, TT and FF, clock slew 54.3 ps at TT.
 
+Block run 36 on partition run 13
+--------------------------------
+
+This machine started with an empty build folder. ``make layout THREADS=4`` first rebuilt
+partition run 12, whose views matched their frozen checksums, and then, once the partition's
+placement buffered its test control pins, partition run 13 (runs/trie_segment/port_buffers.rst).
+The block build on run 12's views was stopped in global route, and the block was built again on
+run 13's views. That build is block run 36. Its stages so far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Minutes
+     - Result
+   * - Clock tree
+     - 9.3
+     -
+   * - Global route with repair
+     - 17.4
+     - functional setup -149.9 ps at SS, hold -8.6 ps at FF, on estimates
+   * - Detailed route
+     - 99.5
+     - 0 violations
+   * - First ECO round
+     - 57.4
+     - functional setup -73.8 ps on the extracted parasitics, -7.2 ps on the repair's
+       estimates; 168 buffers, 223 cells resized, 739 nets changed; 0 violations
+   * - Second ECO round
+     - 53.0
+     - functional setup -26.2 ps on the extracted parasitics, -7.8 ps on the repair's
+       estimates; 22 buffers, 234 cells resized, 468 nets changed; 0 violations
+
+The third round had just started when the working session ended, which stopped it. The third
+round, the final stage and the sign-off of run 36 have not run.
+
 What an incremental detailed route costs
 ----------------------------------------
 

@@ -115,5 +115,6 @@ that this machine no longer has, so the block's own before figures for the ``shi
 not recorded. On the quick netlist the old ``shift`` mode timed 518 of the block's 4,190 data
 pins (table above).
 
-The block is being rebuilt on partition run 13 (block run 36). Its sign-off in both modes, flat
-timing and the hand-off on the new constraints have not run yet.
+The block is being rebuilt on partition run 13 (block run 36, runs/clean_build.rst). It has
+been routed through two of its three ECO rounds. Its sign-off in both modes, flat timing and the
+hand-off on the new constraints have not run.

@@ -26,9 +26,11 @@ rebuilt with them (partition run 13). The block has not yet been built on partit
 * `fib_lookup` is not signed off. Its last layout, block run 35, is built on partition run 12,
   and its sign-off ran on the constraints whose `shift` mode held both test controls at 1. On
   the block's quick netlist that mode timed 518 of the block's own 4,190 register and memory
-  data pins. Block run 36, the current flow on partition run 13, is being built; its sign-off
-  in both modes, flat timing and the hand-off have not run yet. Until they have, the block's
-  figures below are those of run 35.
+  data pins. Block run 36, the current flow on partition run 13, has been built from an empty
+  folder through its detailed route and two of its three ECO rounds, each without a violation
+  (runs/clean_build.rst, section Block run 36 on partition run 13). Its third round, its
+  sign-off in both modes, flat timing and the hand-off have not run. Until they have, the
+  block's figures below are those of run 35.
 * On run 35, `signoff run signoff/fib_lookup.toml --record` gave SIGNOFF OPEN with 28 checks
   passed: timing in the `func` mode, clocks, slew, power, drop and the DRC deck are met, and
   one item is open, the lvs `wells` item. It counts the n-wells that hold a transistor inside
@@ -190,8 +192,8 @@ rebuilt from an empty folder and identical to its frozen views, then passed timi
 and failed sign-off's electrical item, since both controls now switch and met the test-enable
 gate without a buffer. Partition run 13 adds a buffer at each of the two pins and gives SIGNOFF
 PASS: setup +13.7 ps at SS and hold +19.5 ps at FF in `func`, +4.54 ns and +19.5 ps in `shift`
-(runs/trie_segment/port_buffers.rst). Its views are frozen, and the block is being rebuilt on
-them (block run 36).
+(runs/trie_segment/port_buffers.rst). Its views are frozen, and block run 36 is built on them
+through two of its three ECO rounds.
 
 The RTL is frozen at commit 6703b9a. The specification (section Outlines at RTL freeze) gives
 each level's outline. Any later RTL change needs a reason from a report, a review finding or a
@@ -239,9 +241,9 @@ Closed:
 
 Open (each with its pending row where sign-off judges it):
 
-* The block on partition run 13 and the current constraints (block run 36) is being built. Its
-  sign-off in both modes, flat timing, the own checks on its final netlists and `make handoff`
-  have not run. Until then the block's figures are run 35's, whose `shift` mode sign-off did
+* The block on partition run 13 and the current constraints (block run 36) has been built
+  through two of its three ECO rounds. Its third round, its sign-off in both modes, flat timing,
+  the own checks on its final netlists and `make handoff` have not run. Until then the block's figures are run 35's, whose `shift` mode sign-off did
   not time the gated registers, and `make handoff` has no block run that matches the frozen
   partition (run 35's stream holds partition run 12).
 
@@ -363,4 +365,5 @@ only Python's standard library.
 A clean clone with an empty HOME passed in 293 s on 15 cores (commit 5328f00), and in 542 s on
 the slower machine of the current clean build, beside its global route (commit 608dad1); a clean
 clone of commit 0e95ba5 with an empty HOME passed `.ci/run` in 601 s on that machine, and one of
-commit 619440b (release 1.0, with the hand-off test) in 685 s.
+commit 619440b (release 1.0, with the hand-off test) in 685 s, and one of commit 63b7be7
+(with the constraint test) in 386 s.
