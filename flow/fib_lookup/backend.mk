@@ -62,11 +62,12 @@ $(FL)-route-detail: $(FL)-route-global
 	  stdbuf -oL -eL openroad -no_splash -no_init -exit -threads $(FL_ROUTE_THREADS) $(FL)/route_detail.tcl
 
 # Fill, final database, DEF, netlists and extracted parasitics
-# The final stage reads the last timing ECO round's database (FL_ECO, 1 to 3), or with
-# FL_ECO=0 the detailed route's, for a run that has to stop earlier.
-FL_ECO ?= 3
-FL_FINAL_ODB := $(if $(filter 0,$(FL_ECO)),,$(word $(FL_ECO),7_eco.odb 7_eco2.odb 7_eco3.odb))
-FL_FINAL_STAGE := $(if $(filter 0,$(FL_ECO)),,$(word $(FL_ECO),eco eco2 eco3))
+# The final stage reads the database of the last ECO step (FL_ECO: 1 to 3 for the rounds, 4
+# for the threshold swaps after them), or with FL_ECO=0 the detailed route's, for a run that
+# has to stop earlier.
+FL_ECO ?= 4
+FL_FINAL_ODB := $(if $(filter 0,$(FL_ECO)),,$(word $(FL_ECO),7_eco.odb 7_eco2.odb 7_eco3.odb 7_eco_vt.odb))
+FL_FINAL_STAGE := $(if $(filter 0,$(FL_ECO)),,$(word $(FL_ECO),eco eco2 eco3 eco-vt))
 FL_FINAL_INPUT := $(FL_BUILD_BACKEND)/$(if $(FL_FINAL_ODB),$(FL_FINAL_ODB),7_route.odb)
 FL_FINAL_AFTER := $(FL)-$(if $(FL_FINAL_STAGE),$(FL_FINAL_STAGE),route-detail)
 FL_FINAL_FILES := $(addprefix $(FL_BUILD_BACKEND)/,final.odb final.def final.v final_logic.v final.spef)

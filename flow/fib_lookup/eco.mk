@@ -92,3 +92,26 @@ $(FL)-eco3: $(FL)-eco2
 	  sh -c '$(FL_OPENROAD) $(FL)/eco_extract.tcl && \
 	    env THREADS=$(FL_ROUTE_THREADS) stdbuf -oL -eL openroad -no_splash -no_init -exit \
 	      -threads $(FL_ROUTE_THREADS) $(FL)/eco.tcl'
+
+# Threshold swaps on the third round's routed result (eco_vt.tcl)
+# Block run 36 came out of the third round at -3.4 ps of functional setup at SS on two
+# read-back words (u_update_unit.read_select to reg_rdata) and at 340.0 ps of slew on one key
+# bit's inverter, against Liberty's 320 ps, which sign-off applies. The round's own figures,
+# on estimates for its changed nets, were +20.3 ps and no slew miss. The step extracts the
+# routed database and swaps cells to a faster threshold flavour of the same outline, so
+# nothing is rerouted and its figures are timed on the parasitics that sign-off reads. A fresh
+# session then times the written database and fails the stage on a miss.
+FL_ECO_VT_DIR := $(FL_BUILD_BACKEND)/eco_vt
+FL_ECO_VT_ENV := SETUP_MARGIN_PS=5 SLEW_LIMIT_PS=320 SLEW_MARGIN_PERCENT=5 MAX_PASSES=8
+
+.PHONY: $(FL)-eco-vt
+$(FL)-eco-vt: $(FL)-eco3
+	@mkdir -p $(FL_BACKEND_REPORTS) $(FL_ECO_VT_DIR)
+	@$(STAGE) --name $@ --stamp $(FL_BUILD_BACKEND)/7_eco_vt.stamp --log $(FL_BACKEND_LOGS)/7_eco_vt.log \
+	  --inputs $(FL_BACKEND_SCRIPTS) $(FL)/eco_extract.tcl $(FL)/eco_vt.tcl $(FL_BUILD_BACKEND)/7_eco3.odb \
+	  --outputs $(FL_BUILD_BACKEND)/7_eco_vt.odb -- \
+	  $(FL_BACKEND_ENV) $(FL_ECO_VT_ENV) \
+	    INPUT=$(FL_BUILD_BACKEND)/7_eco3.odb SPEF_DIR=$(FL_ECO_VT_DIR) OUTPUT=$(FL_BUILD_BACKEND)/7_eco_vt.odb \
+	    REPORT_DIR=$(FL_BACKEND_REPORTS)/eco_vt \
+	  sh -c '$(FL_OPENROAD) $(FL)/eco_extract.tcl && $(FL_OPENROAD) $(FL)/eco_vt.tcl && \
+	    env CHECK_ONLY=1 INPUT=$(FL_BUILD_BACKEND)/7_eco_vt.odb $(FL_OPENROAD) $(FL)/eco_vt.tcl'
