@@ -10,12 +10,12 @@ that is balanced against its insertion delay, and connect its ports to the heade
 action stage and the host's register bus. The function of each port is defined in the interface
 specification, section Block ports.
 
-Block figures in this document come from block run 35 (the flow of commit 0e95ba5 from an
-empty build folder: the clock tree, detailed route and three rounds of the post-route ECO), which
-is built on partition run 12. Partition figures come from partition run 13, the frozen
-partition, unless another run is named. The block is not signed off yet, and it has not yet been
-built on partition run 13. Its open items and the figures that the next block run will change
-are gathered in the section Known limitations and open items.
+Block figures in this document come from block run 36 (the flow of commit cc7ad56 from an
+empty build folder: the clock tree, detailed route, three rounds of the post-route ECO and a
+threshold swap step), which is built on partition run 13, the frozen partition. Partition
+figures come from partition run 13 as well. The block is not signed off yet. Its sign-off gives
+SIGNOFF OPEN with only the lvs ``wells`` item open, and this item and the figures that rest on
+estimates are gathered in the section Known limitations and open items.
 
 Hand-off views
 --------------
@@ -73,7 +73,7 @@ Outline and pins
 
 The outline is 450.036 x 224.910 um, drawn at R0 with its origin at the south-west corner. It is
 the block outline of the specification, section Outlines at RTL freeze, and the size in the
-abstract of run 35.
+abstract of run 36.
 
 All signal pins are on the west edge on M4, at a pitch of 0.384 um. The table
 ``doc/pins/fib_lookup_pins.csv`` gives the offset of each pin centre from the south end of the
@@ -123,7 +123,7 @@ Layers
 ------
 
 The block routes signals on M2 to M7, and M1 stays inside the cells. The clock tree uses M4 to
-M7. M8 and M9 carry the supply mesh and no signal. Sign-off of run 35 found no signal net above
+M7. M8 and M9 carry the supply mesh and no signal. Sign-off of run 36 found no signal net above
 M7 and no supply net above M9.
 
 .. list-table::
@@ -214,8 +214,8 @@ analysed again.
 
 The limit is 3% of the supply on each rail for both levels together, and the partition and the
 block each have a share of it. The analysis is static, at the typical corner (0.7 V, 25 C), with
-the workload power of block run 35 (142.4 mW), in which each partition counts with the 28.28 mW
-of partition run 12. The drop figures are estimates, because the memories' power rests on the
+the workload power of block run 36 (142.4 mW), in which each partition counts with the 28.28 mW
+of partition run 13. The drop figures are estimates, because the memories' power rests on the
 kit's views.
 
 .. list-table:: Static drop against each level's share
@@ -238,7 +238,7 @@ kit's views.
      - 17.5
      - 1.83% (12.8 mV)
      - 1.91% (13.4 mV)
-     - Block run 35, worst in ``u_dst_lo`` on both rails
+     - Block run 36, worst in ``u_dst_lo`` on both rails
    * - Both levels
      - 3.0%
      - 21.0
@@ -253,15 +253,14 @@ Clock
 in the ``shift`` mode. Inside the block a balanced trunk takes it to the clock pins of the four
 partitions, and one register tree serves the block's registers and memories. The insertion of
 that tree is set to the trunk plus the partition's internal insertion, which is 215.9 ps at SS,
-161.8 ps at TT and 131.0 ps at FF in partition run 13 (run 35 was balanced to partition run
-12's 213.9, 159.8 and 129.1 ps).
+161.8 ps at TT and 131.0 ps at FF in partition run 13.
 
 The figures for balancing come from the clock report (``make clock-report``,
 ``build/clock_report/clock_report.txt``), which times the block's final netlist with both
 levels' parasitics in the ``func`` mode. Each arrival is taken midway between early and late, and
 the memories are left out.
 
-.. list-table:: Clock insertion from the clk pin, block run 35 (ps)
+.. list-table:: Clock insertion from the clk pin, block run 36 (ps)
    :header-rows: 1
 
    * - Corner
@@ -270,20 +269,20 @@ the memories are left out.
      - Result port registers, mean (51)
      - Register port registers, mean (147)
    * - SS
-     - 630.3
-     - 640.1
-     - 632.4
-     - 625.7
+     - 625.5
+     - 640.4
+     - 636.5
+     - 642.2
    * - TT
-     - 478.6
-     - 483.0
-     - 482.4
-     - 477.4
+     - 473.9
+     - 484.3
+     - 484.2
+     - 491.0
    * - FF
-     - 391.2
-     - 393.0
-     - 394.1
-     - 391.0
+     - 386.4
+     - 394.8
+     - 394.4
+     - 402.8
 
 The port budgets of the block are counted from the block register mean. Your registers on the
 request, result and register ports must therefore be clocked at that time. Balance your clock
@@ -332,7 +331,7 @@ lookup in flight gives no result. A result or acknowledge driven from the edge t
 samples ``rst_n`` low is still given, and its access has taken effect. Reset keeps the contents
 of the memories and both root addresses. Software must write the roots after power-up, before
 the first lookup. The host's duties around a reset are given in the interface specification,
-section Reset. The four-state reset simulation (``make xcheck``) passed on block run 35.
+section Reset. The four-state reset simulation (``make xcheck``) passed on block run 36.
 
 The register port is a four-phase handshake with one access in flight at a time. The host holds
 ``reg_write``, ``reg_addr`` and ``reg_wdata`` with ``reg_req`` until ``reg_ack`` rises, and
@@ -392,7 +391,7 @@ BUFx2_ASAP7_75t_R driving them, and the outputs with a 5 fF load. Cells and nets
      - ``scan_en``, ``test_mode``
      - in
      - 471 / 0, held at 0
-     - 5,000 / 0, held at 1
+     - 5,000 / 0, left free
    * - Scan outputs
      - ``scan_out``
      - out
@@ -435,13 +434,13 @@ must reset the block and write the tables and both roots again. The scan shift c
 ``rst_n`` high while it shifts.
 
 The order of each chain is in the chain file ``build/flow/fib_lookup/scan_chains.txt``, which
-the flow wrote at the placement of the build that gave run 35, and against which the
-netlist of run 35 was checked. Chain *j* passes through chain *j* mod 2 of one partition, and each partition chain
-holds 489 flops. The partition chain sits between the block flops nearest the partition's
-scan pins, as the interface specification (section Scan chains) describes. Use the chain file
-for pattern generation.
+the flow wrote at the placement of the build that gave run 36, and against which the final
+netlists of run 36 were checked. Chain *j* passes through chain *j* mod 2 of one partition, and
+each partition chain holds 489 flops. The partition chain sits between the block flops nearest
+the partition's scan pins, as the interface specification (section Scan chains) describes. Use
+the chain file for pattern generation.
 
-.. list-table:: Scan chains of block runs 29 to 31 (scan_chains.txt)
+.. list-table:: Scan chains of block run 36 (scan_chains.txt)
    :header-rows: 1
 
    * - Chain
@@ -452,22 +451,22 @@ for pattern generation.
      - ``scan_out`` against ``scan_in``
    * - 0
      - ``u_dst_hi`` chain 0
-     - 302
-     - 137
+     - 301
+     - 138
      - 928
      - Not inverted
    * - 1
      - ``u_dst_hi`` chain 1
-     - 183
-     - 256
+     - 182
+     - 257
      - 928
      - Not inverted
    * - 2
      - ``u_dst_lo`` chain 0
-     - 182
-     - 256
-     - 927
-     - Inverted
+     - 291
+     - 148
+     - 928
+     - Not inverted
    * - 3
      - ``u_dst_lo`` chain 1
      - 258
@@ -476,22 +475,22 @@ for pattern generation.
      - Inverted
    * - 4
      - ``u_src_hi`` chain 0
-     - 194
-     - 245
+     - 170
+     - 269
      - 928
      - Not inverted
    * - 5
      - ``u_src_hi`` chain 1
-     - 438
-     - 1
+     - 387
+     - 52
      - 928
      - Not inverted
    * - 6
      - ``u_src_lo`` chain 0
-     - 291
-     - 148
-     - 928
-     - Not inverted
+     - 320
+     - 118
+     - 927
+     - Inverted
    * - 7
      - ``u_src_lo`` chain 1
      - 12
@@ -502,26 +501,27 @@ for pattern generation.
 The chains hold 7,422 flops, 3,510 of them in the block's logic outside the partitions. The
 polarity follows from the scan flop's inverting output, as the interface specification (section
 Scan chains) explains. The scan shift check (``make scan-check``) passed on the final netlists
-of run 35. All chains of both levels shifted as ordered, and the three
-chains that the check breaks on purpose were caught (5 of 5 runs). The simulation has no cell
-delays, so it shows connectivity and order only, and shift timing rests on sign-off in the
-``shift`` mode. The partition's sign-off in that mode times every chain link (partition run 13:
-+4.54 ns of setup at SS and +19.5 ps of hold at FF). The block's sign-off of run 35 ran on
-constraints whose ``shift`` mode held both test controls at 1 and so timed no gated register.
-The block's ``shift`` mode has not yet been signed off on the current constraints.
+of run 36. All chains of both levels shifted as ordered, and the three chains that the check
+breaks on purpose were caught (5 of 5 runs). The simulation has no cell delays, so it shows
+connectivity and order only, and shift timing rests on sign-off in the ``shift`` mode. At both
+levels, sign-off in that mode times every chain link. Block run 36 has +3.886 ns of setup at SS
+and +10.1 ps of hold at FF there, with 20,450 endpoints timed over both modes, and partition
+run 13 has +4.54 ns of setup at SS and +19.5 ps of hold at FF.
 
 Known limitations and open items
 --------------------------------
 
-The block is not signed off, and it has not yet been built on the frozen partition (run 13)
-or signed off on the current constraints. The full sign-off of block run 35 (``signoff run
-signoff/fib_lookup.toml --record``) gave SIGNOFF OPEN with 28 checks passed and only lvs open,
-on the ``wells`` item's pending row, and the release run (``--release``) fails on that item.
-Setup (+14.2 ps at SS), hold (+9.8 ps at FF), slew (297.1 ps at SS), clock slew (54.3 ps at TT),
-port skew (38.4 ps at SS) and the output paths are met, and flat timing passes. The table holds what is
-still open or rests on estimates.
+The block is not signed off. The full sign-off of block run 36 on the current constraints
+(``signoff run signoff/fib_lookup.toml -j 12 --record``) gives SIGNOFF OPEN with 28 checks passed
+and only lvs open, on the ``wells`` item's ``tool:`` pending row. The release bars
+(``--release``) fail every open item, so the block cannot pass a release run while this row is
+pending. In the ``func`` mode, setup (+12.6 ps at SS), hold (+10.1 ps at FF), slew (292.8 ps at
+SS against 320 ps), clock slew (56.2 ps at TT against 60 ps), port skew (35.8 ps at SS against
+47.05 ps) and the output paths are met. The ``shift`` mode meets setup (+3.886 ns at SS) and hold
+(+10.1 ps at FF), and flat timing passes. The table holds what is still open or rests on
+estimates.
 
-.. list-table:: Open items of block run 35
+.. list-table:: Open items of block run 36
    :header-rows: 1
 
    * - Item
@@ -529,10 +529,11 @@ still open or rests on estimates.
      - Limit
      - Source
    * - n-well taps (lvs ``wells``)
-     - Sign-off reads 884 n-wells as reaching no tap. They are the n-wells that hold a
-       transistor inside the four partitions (221 each), which the item judges against the
-       block's own taps only. Every one of them touches the partition's taps. The item is
-       pending as a tool row, and the project's wells check (``make wells``) stands in.
+     - Sign-off reads 900 n-wells as reaching no tap. They are the n-wells that hold a
+       transistor inside the four partitions (225 each on partition run 13), which the item
+       judges against the block's own taps only. Every one of them touches the partition's
+       taps. The item is pending as a tool row, and the project's wells check (``make wells``,
+       5 of 5 passed on run 36) stands in.
      - No untapped n-well
      - Sign-off and ``make wells``
    * - LVS
@@ -555,22 +556,27 @@ These weaknesses of the current layout and flow are also open:
 * The west column, 11.9 um between the die edge and the partitions and the next-hop memory,
   carries every port net, the port registers and the register port. Global route is crowded
   there and in the south band. Because of it, the read-back words to the register port detour
-  through the spine, about 600 um for a 330 um distance, and these are the paths that miss
-  setup. The ECO rounds recover it by clocking the launching registers earlier and by
-  buffering slow launches beside their registers. The worst setup path (+14.2 ps) is such a
+  through the spine, about 600 um for a 330 um distance, and these are the paths with the least
+  setup margin. The ECO rounds recover most of it by clocking the launching registers earlier
+  and by buffering slow launches beside their registers. The threshold swap step recovers the
+  rest without a reroute, by moving 19 cells of run 36 to the next faster threshold flavour.
+  The worst setup path (+12.6 ps at SS, from ``u_read_station`` to ``reg_rdata[44]``) is such a
   read-back word.
-* Flat timing passes (``make flat-timing``): every port group meets setup at SS and hold at FF,
-  the tightest being the lookup outputs of ``u_dst_lo`` (+70.1 ps) and the read-back words of
-  ``u_dst_hi`` (+13.8 ps), and the block's own paths read +6.9 ps of setup and +0.3 ps of hold.
-  The constraints count the input delays from a register near the mean clock arrival of the
+* Flat timing (``make flat-timing``, with partition run 13 in all four places) passes in the
+  ``func`` and ``shift`` modes at SS and FF. The tightest port groups are the lookup outputs of
+  ``u_dst_lo`` (+80.5 ps of setup at SS) and the read-back words of ``u_src_hi`` (+15.9 ps of
+  hold at FF), and the block's own paths have +12.6 ps of setup at SS and +10.1 ps of hold at
+  FF. The constraints count the input delays from a register near the mean clock arrival of the
   netlist that they are given, which is clocked earlier at FF in the flat netlist than in the
-  block alone. The third ECO round buffers every input port path under 30 ps of hold at FF for
-  it (167 endpoints); the block's own flat hold margin is thin (0.3 ps).
-* Each ECO round's detailed route examines the whole die again (72 to 96 minutes a round on the
-  machine of run 35).
-* The build from an empty folder takes about 9 hours on that machine. Run 35 was built in stages
-  from one build folder's stamps, and the whole build has not run through in one go.
-* The partition's routed utilization (56.3%, partition run 12) is outside the window of 53% +/- 2
-  that the placed-design check applies to the placed database.
+  block alone. To cover this, the third ECO round buffers every input port path under 30 ps of
+  hold at FF (137 endpoints on run 36).
+* Each ECO round routes the whole die again in detail, whatever it changes. The three rounds of
+  run 36 took 57.4, 53.0 and 60.6 minutes (4 threads, 14 for detailed route), and the threshold
+  swap step, which needs no route, took 2.2 minutes.
+* Run 36 was built in stages from one build folder's stamps over two working sessions, so the
+  build from an empty folder has not run through in one go. The earlier measurement of the whole
+  build, on the machine of block run 35, was about 9 hours.
+* The partition's routed utilization (56.3% on partition run 13, against 53.9% placed) is
+  outside the window of 53% +/- 2 that the placed-design check applies to the placed database.
 * The locked limits allow 44,000 cells for the partition and 24,000 for the block, twice the
   requirements' estimates of 22,000 and 12,000. The size check passes either way.

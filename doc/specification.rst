@@ -831,12 +831,11 @@ rebuilt on it and signed off (setup +18.3 ps at SS, hold +26.8 ps at FF). The wr
 341 ps inside the partition, which is where its setup slack went (run 11: +50.1 ps). Partition
 run 13, on the same budget with a buffer at each test control pin, is signed off with setup
 +13.7 ps at SS and hold +19.5 ps at FF, and its views are frozen. The block, the flat timing
-and the hand-off use them in all four places. Block runs 29 to 35 are routed on partition
-run 12. Block run 35 is the current flow's layout from an empty build folder (three ECO rounds)
-on partition run 12, and its flat slack on the new budget is below. The flat slack on
-partition run 13 will come from the next block run.
+and the hand-off use them in all four places. Block run 36 is the current
+flow's layout from an empty build folder on partition run 13 (three ECO rounds and a threshold
+swap step), and its flat slack on the new budget is below.
 
-.. list-table:: Flat slack on the routed block of run 35, new budget, SS setup and FF hold (ps)
+.. list-table:: Flat slack on the routed block of run 36, new budget, SS setup and FF hold (ps)
    :header-rows: 1
 
    * - Port group
@@ -845,34 +844,33 @@ partition run 13 will come from the next block run.
      - ``u_src_hi``
      - ``u_src_lo``
    * - Lookup in
-     - 274.8 / 104.1
-     - 330.6 / 103.1
-     - 271.6 / 100.7
-     - 349.0 / 99.5
+     - 294.7 / 103.7
+     - 336.0 / 98.1
+     - 302.7 / 104.1
+     - 351.1 / 94.7
    * - Write bus
-     - 326.2 / 101.8
-     - 366.0 / 101.5
-     - 326.6 / 81.2
-     - 366.8 / 100.7
+     - 278.5 / 101.4
+     - 367.8 / 104.0
+     - 278.8 / 92.0
+     - 368.5 / 103.3
    * - Read-back
-     - 439.1 / 13.8
-     - 334.2 / 18.0
-     - 438.6 / 15.0
-     - 350.6 / 16.2
+     - 460.8 / 16.4
+     - 375.8 / 19.3
+     - 434.5 / 15.9
+     - 384.8 / 20.4
    * - Lookup out
-     - 330.6 / 129.7
-     - 70.1 / 24.7
-     - 359.2 / 128.1
-     - 470.4 / 15.7
+     - 336.0 / 130.7
+     - 80.5 / 32.2
+     - 362.3 / 121.9
+     - 517.4 / 24.2
 
-Every group meets setup and hold, with at least 70.1 ps of setup in the lookup outputs of
-``u_dst_lo`` and 13.8 ps of hold in the read-back words of ``u_dst_hi``, where the block side is
-the shortest (98.1 ps at FF, against 122.2 to 186.1 ps in the other instances). On run 33 the
-least were 43.4 ps of setup (the hi instances' write bus) and 12.1 ps of hold (the same
-read-back words). After run 29's first ECO round that hold read -2.0 ps; the later rounds
-repaired it on the block's side. The block's own paths read +6.9 ps of setup at SS and +0.3 ps
-of hold at FF in run 35 (run 33: +9.3 and +2.9 ps). The rebudget is not revised again, since no
-flat path misses.
+Every group meets setup and hold, with at least 80.5 ps of setup in the lookup outputs of
+``u_dst_lo`` and 15.9 ps of hold in the read-back words of ``u_src_hi``, where the block side is
+among the shortest (116.6 ps at FF, and 115.2 to 150.6 ps in the other instances). The block's
+own paths read +12.6 ps of setup at SS and +10.1 ps of hold at FF. The figures are
+``make flat-timing`` on block run 36 with partition run 13 in all four places, in the ``func``
+mode; in the ``shift`` mode every group meets setup and hold as well. The rebudget is not revised again,
+since no flat path misses.
 
 Power
 -----

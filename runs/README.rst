@@ -212,6 +212,17 @@ estimates. Area is standard-cell area without taps, fill and memories, where the
      - 0
      - 0 (router); deck passed
      - 16,618 cells
+   * - fib_lookup 36
+     - The current flow from an empty build folder on partition run 13 (three ECO rounds and a
+       threshold swap step), full sign-off on the constraints whose ``shift`` mode leaves both
+       test controls free SIGNOFF OPEN (open: the n-well taps item's tool row only), flat
+       timing passes (runs/clean_build.rst)
+     - +12.6 functional (sign-off)
+     - 0
+     - +10.1 (sign-off), +10.1 (flat, block's own paths)
+     - 0
+     - 0 (router); deck passed
+     - 16,383 cells
 
 Block run 10 (stations moved into boxes in the band after global placement) placed at
 -72.6 ps and its global route was stopped unfinished after 29 minutes; the change was
@@ -222,5 +233,5 @@ levels), ``flat_timing/first_flat.rst`` and ``flat_timing/placed_block.rst`` (fl
 block with four partition instances), ``scan/final_shift.rst`` (scan shift on final netlists), ``scan/shift_mode.rst`` (shift mode
 timing through the clock gates),
 ``targets/targets.rst`` (targets outside sign-off), and for the block
-``fib_lookup/global_route.rst``, ``fib_lookup/clock_tree.rst``, ``fib_lookup/scan_order.rst``
+``fib_lookup/threshold_swaps.rst``, ``fib_lookup/global_route.rst``, ``fib_lookup/clock_tree.rst``, ``fib_lookup/scan_order.rst``
 and ``fib_lookup/routed.rst``.

@@ -409,7 +409,7 @@ empty folder)::
        its run record
    * - ``make -C flow fib_lookup-picture-routed``
      - 0.3
-     - runs/fib_lookup/fib_lookup_routed.png, the README's picture
+     - runs/fib_lookup/fib_lookup_routed_run35.png
    * - Block release run, ``signoff run signoff/fib_lookup.toml -j 10 --release``, after the
        ``--record`` run
      - 29
@@ -504,7 +504,8 @@ This machine started with an empty build folder. ``make layout THREADS=4`` first
 partition run 12, whose views matched their frozen checksums, and then, once the partition's
 placement buffered its test control pins, partition run 13 (runs/trie_segment/port_buffers.rst).
 The block build on run 12's views was stopped in global route, and the block was built again on
-run 13's views. That build is block run 36. Its stages so far:
+run 13's views. That build is block run 36, made by ``make layout THREADS=4`` over two working
+sessions from the stamps of one build folder. Its stages:
 
 .. list-table::
    :header-rows: 1
@@ -529,9 +530,86 @@ run 13's views. That build is block run 36. Its stages so far:
      - 53.0
      - functional setup -26.2 ps on the extracted parasitics, -7.8 ps on the repair's
        estimates; 22 buffers, 234 cells resized, 468 nets changed; 0 violations
+   * - Third ECO round
+     - 60.6
+     - functional setup -27.6 ps on the extracted parasitics, +20.3 ps on the repair's
+       estimates; 206 buffers (65 for slew, 4 by hold repair, 137 by the input hold guard),
+       29 cells resized, 469 nets changed; 0 violations
+   * - Threshold swaps
+     - 2.3
+     - functional setup -3.4 ps before, +12.6 ps after on the extracted parasitics; 19 cells
+       swapped (runs/fib_lookup/threshold_swaps.rst)
+   * - Final stage and stream
+     - 2.0
+     -
 
-The third round had just started when the working session ended, which stopped it. The third
-round, the final stage and the sign-off of run 36 have not run.
+The third round's database failed sign-off on two read-back words (-3.4 ps) and one slew
+(340.0 ps), which the threshold step mends without rerouting. On the final database,
+``signoff run signoff/fib_lookup.toml -j 12 --record`` gave::
+
+   OPEN  lvs          6 of 7 items passed, 310 s
+           fail wells: 900 n-wells reach no tap (fill every row): ...
+   SIGNOFF OPEN fib_lookup (not signed off): 28 passed; open: lvs; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table:: Block run 36 at sign-off and in the own checks
+   :header-rows: 1
+
+   * - Figure
+     - Run 36
+     - Run 35
+   * - Setup, ``func``, SS
+     - +12.6 ps
+     - +14.2 ps
+   * - Hold, FF
+     - +10.1 ps
+     - +9.8 ps
+   * - Setup, ``shift``, SS
+     - +3.886 ns (every chain link timed)
+     - not comparable (gated registers untimed)
+   * - Slew, SS
+     - 292.8 ps
+     - 297.1 ps
+   * - Clock slew, TT
+     - 56.2 ps
+     - 54.3 ps
+   * - Port skew, SS
+     - 35.8 ps
+     - 38.4 ps
+   * - Drop, VDD and VSS
+     - 1.83%, 1.91%
+     - 1.83%, 1.91%
+   * - Power, TT workload
+     - 142.4 mW
+     - 142.4 mW
+   * - Block's own cells, routed
+     - 16,383
+     - 16,618
+   * - Wire length
+     - 385,370 um
+     - 386,295 um
+   * - Flat timing, block's own paths (``make flat-timing``)
+     - +12.6 ps setup, +10.1 ps hold
+     - +6.9 ps, +0.3 ps
+   * - Flat timing, least port group margin
+     - 80.5 ps setup, 15.9 ps hold
+     - 70.1 ps, 13.8 ps
+   * - ``make scan-check``, ``make xcheck``, ``make wells``, ``make clock-report``
+     - PASS (5 of 5, PASS, 5 of 5, PASS)
+     - PASS
+   * - ``make targets``
+     - 9 passed, 1 reported
+     - 9 passed, 1 reported
+   * - ``make handoff``
+     - PASS, 91 s
+     - PASS, 188 s
+
+The wells item reads 900 n-wells where run 35 read 884. Partition run 13 has 225 n-wells with a
+transistor in each instance, against 221 in run 12, and ``make wells`` shows every one of them
+on a partition tap.
+
+Partition run 13 was also rebuilt from an empty build folder in a fresh clone, beside the third
+round, and gave views identical to its frozen record (runs/trie_segment/port_buffers.rst,
+section Repeat build).
 
 What an incremental detailed route costs
 ----------------------------------------

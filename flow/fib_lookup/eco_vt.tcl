@@ -147,7 +147,6 @@ proc swap_master { inst master } {
 }
 
 # Swap every instance given one flavour faster, and undo the swaps that break the hold guard
-set swap_log [open $report_dir/vt_swaps.txt w]
 set swaps 0
 set undone 0
 proc swap_faster { insts reason } {
@@ -210,6 +209,7 @@ if { [info exists ::env(CHECK_ONLY)] && $::env(CHECK_ONLY) } {
 
 report_state "extracted, before the swaps"
 set cells_before [llength [$block getInsts]]
+set swap_log [open $report_dir/vt_swaps.txt w]
 
 # Setup: the cells of every functional path under the margin, one flavour a pass
 set_case_analysis 0 [get_ports {scan_en test_mode}]

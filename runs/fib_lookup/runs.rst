@@ -533,3 +533,16 @@ which sign-off times in the shift mode.
      - 0
      - 16,618
      - `Clean build <../clean_build.rst>`_
+   * - 36
+     - The current flow from an empty build folder on partition run 13: detailed route and
+       three ECO rounds (739, 468 and 469 nets changed, each routed with 0 violations), then
+       threshold swaps of 19 cells without rerouting; full sign-off in both modes on the current
+       constraints SIGNOFF OPEN on the n-well taps item only, flat timing passes
+     - Routed
+     -
+     - +12.6
+     -
+     - +10.1
+     - 0
+     - 16,383
+     - `Threshold swaps <threshold_swaps.rst>`_

@@ -110,11 +110,65 @@ mode, so sign-off asked for a buffer at each pin, which run 13 adds
 Block
 -----
 
-Block run 35 was signed off on the old constraints. Its report was kept only in a build folder
-that this machine no longer has, so the block's own before figures for the ``shift`` mode are
-not recorded. On the quick netlist the old ``shift`` mode timed 518 of the block's 4,190 data
-pins (table above).
+Block run 35's database was lost with an earlier build folder, so the block's before figures
+come from block run 36, the block rebuilt on partition run 13 (runs/clean_build.rst). The before
+column is ``signoff run signoff/fib_lookup.toml --only timing`` from a checkout of the
+constraints before the change (commit 95edc0f), and the after column the full sign-off with
+``--record`` on the current ones, both on the database of run 36's third ECO round. The final
+database adds only the threshold swaps of 19 cells on two functional paths and one slew
+violator (runs/fib_lookup/threshold_swaps.rst), and its ``shift`` figures are the same.
 
-The block is being rebuilt on partition run 13 (block run 36, runs/clean_build.rst). It has
-been routed through two of its three ECO rounds. Its sign-off in both modes, flat timing and the
-hand-off on the new constraints have not run.
+.. list-table:: Block ``shift`` mode at sign-off, run 36
+   :header-rows: 1
+
+   * - Figure
+     - Old constraints
+     - New constraints
+   * - Timed endpoints (sign-off figure, both modes)
+     - 16,856
+     - 20,450
+   * - Setup, SS (ns)
+     - +4.585 (``rst_n`` to ``u_request_port.slot_valid``)
+     - +3.886 (``scan_en`` to a scan enable in ``u_key_ring``)
+   * - Setup, FF (ns)
+     - +4.707
+     - +4.247
+   * - Hold, SS (ps)
+     - +26.1
+     - +26.1
+   * - Hold, FF (ps)
+     - +10.1
+     - +10.1
+
+The worst hold is the same key ring chain link in both modes and in both columns
+(``u_key_ring.g_row[1].stored[6]`` to ``stored[13]``). The
+``shift`` mode's port skew now counts all 3,510 registers, since both test controls reach every
+one of them, and reads 91.8 ps at SS against the mode's 0.5 ns.
+
+On the routed netlists of run 36 (``final_logic.v`` with the partition's ``final.v`` in four
+places), ``make constraint-test`` with ``BLOCK_NETLIST`` and ``PARTITION_NETLIST`` gives these
+counts of data pins with a setup and a hold path in the ``shift`` mode:
+
+.. list-table:: Routed run 36, ``shift`` mode
+   :header-rows: 1
+
+   * - Netlist
+     - Data pins
+     - Old constraints
+     - New constraints
+   * - Block's own pins
+     - 11,210
+     - 984 (3,510 scan enables held constant)
+     - 11,210
+   * - Partition pins in the block
+     - 14,400
+     - 3,818 (3,946 held constant)
+     - 14,366 (34 tied in the hi instances)
+   * - Partition alone
+     - 3,600
+     - 1,053 (978 held constant)
+     - 3,600
+
+Flat timing (``make flat-timing``) already left both controls free in its ``shift`` run. On run
+36 it passes in both modes, and the specification (section Partition timing budget) gives its
+port group table.

@@ -122,8 +122,11 @@ From run 13 on, the block, the flat timing and the hand-off use these files in a
      - ``fcd883772ce042319a4de65ecdf73152840a301f0d205c551a6bddcab9b76fd2``
      - ``b0f242dd73134a6b938f9d61ac1efefddd603f37df97e6e1af63f1e7ea59214f``
 
-Not run
--------
+Repeat build
+------------
 
-Run 13 has been built once. Whether a build from an empty folder repeats it byte for byte, as
-run 12 did, has not been checked.
+Run 13 was built a second time from an empty build folder, in a fresh clone of commit 29d6798,
+with ``make -C flow THREADS=4 trie_segment-views trie_segment-gds`` (detailed route 31.9
+minutes, beside the block's third ECO round). ``check_frozen.py`` gave PASS on all seven views:
+the LEF, the three timing views and the netlist are identical byte for byte, and the GDS and
+SPEF differ only in their write dates. The final database, DEF and netlist were identical too.

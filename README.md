@@ -9,54 +9,47 @@ software updates every table through a four-phase register port while lookups fl
 The trie segment `trie_segment` is a hardened partition placed four times in the block
 (`u_dst_hi`, `u_dst_lo`, `u_src_hi`, `u_src_lo`). The design holds 41 SRAMs.
 
-![Routed block (run 35, the current flow from an empty build folder with three ECO rounds): four trie segments around the spine, signals over the lower segments on M7, the band along the south edge and the table memories in the east column](runs/fib_lookup/fib_lookup_routed.png)
+![Routed block (run 36, the current flow from an empty build folder on partition run 13, with three ECO rounds and the threshold swap step): four trie segments around the spine, signals over the lower segments on M7, the band along the south edge and the table memories in the east column](runs/fib_lookup/fib_lookup_routed.png)
 
 ## State of the design
 
 The current constraints time every chain link in the `shift` mode: they leave `scan_en` and
 `test_mode` free there, since a constant 1 on either stops the clock at every clock gate in
-the timer (runs/scan/shift_mode.rst). Freed, both controls switch in that mode, so sign-off
-asked for a buffer at each of the partition's two test control pins, and the partition was
-rebuilt with them (partition run 13). The block has not yet been built on partition run 13.
+the timer (runs/scan/shift_mode.rst). Both levels are built and checked on them.
 
-* `trie_segment` is signed off on the current flow. `signoff run signoff/trie_segment.toml
-  --record` gave SIGNOFF PASS (28 checks) on partition run 13, and `--release` gave SIGNOFF
-  PASS too (runs/trie_segment/port_buffers.rst, runs/trie_segment/release.rst). Its views are
-  frozen with their checksums in runs/trie_segment/port_buffers.rst.
-* `fib_lookup` is not signed off. Its last layout, block run 35, is built on partition run 12,
-  and its sign-off ran on the constraints whose `shift` mode held both test controls at 1. On
-  the block's quick netlist that mode timed 518 of the block's own 4,190 register and memory
-  data pins. Block run 36, the current flow on partition run 13, has been built from an empty
-  folder through its detailed route and two of its three ECO rounds, each without a violation
-  (runs/clean_build.rst, section Block run 36 on partition run 13). Its third round, its
-  sign-off in both modes, flat timing and the hand-off have not run. Until they have, the
-  block's figures below are those of run 35.
-* On run 35, `signoff run signoff/fib_lookup.toml --record` gave SIGNOFF OPEN with 28 checks
-  passed: timing in the `func` mode, clocks, slew, power, drop and the DRC deck are met, and
-  one item is open, the lvs `wells` item. It counts the n-wells that hold a transistor inside
-  the four partitions (4 x 221 = 884) and judges them against the block's own taps only, while
-  every one of them touches the partition's taps (runs/fib_lookup/wells_item.rst). It stands on a
-  'tool:' pending row, and `make wells` stands in. The release run (`--release`) failed on that
-  item alone (runs/fib_lookup/release.rst).
-* Flat timing on run 35, with partition run 12 in all four places, passed (`make flat-timing`):
-  every port group meets setup at SS (at least +70.1 ps) and hold at FF (at least +13.8 ps),
-  and the block's own paths meet setup at SS (+6.9 ps) and hold at FF (+0.3 ps). Its `shift`
-  run already left both test controls free.
+* `trie_segment` is signed off. `signoff run signoff/trie_segment.toml --record` gave SIGNOFF
+  PASS (28 checks) on partition run 13, and `--release` gave SIGNOFF PASS too
+  (runs/trie_segment/port_buffers.rst, runs/trie_segment/release.rst). Its views are frozen with
+  their checksums in runs/trie_segment/port_buffers.rst, and a second build from an empty folder
+  gave the same views.
+* `fib_lookup` is not signed off. Block run 36 is the current flow from an empty build folder
+  on partition run 13, with three ECO rounds and a threshold swap step
+  (runs/clean_build.rst, section Block run 36 on partition run 13). `signoff run
+  signoff/fib_lookup.toml --record` on it gave SIGNOFF OPEN with 28 checks passed: timing in
+  both modes, clocks, slew, power, drop and the DRC deck are met, and one item is open, the lvs
+  `wells` item. It counts the n-wells that hold a transistor inside the four partitions
+  (4 x 225 = 900) and judges them against the block's own taps only, while every one of them
+  touches the partition's taps (runs/fib_lookup/wells_item.rst). It stands on a 'tool:' pending
+  row, and `make wells` stands in. A release run (`--release`) fails on any open item, so the
+  block cannot be released while the row stands; it was not run on run 36.
+* Flat timing on run 36, with partition run 13 in all four places, passes in both modes
+  (`make flat-timing`): every port group meets setup at SS (at least +80.5 ps) and hold at FF
+  (at least +15.9 ps), and the block's own paths meet setup at SS (+12.6 ps) and hold at FF
+  (+10.1 ps).
+* `make handoff` writes the views of partition run 13 and block run 36.
 * Release 1.0 is commit 990e3e4 (partition run 12, block run 35). Its `shift` mode constraints
   are the ones that held both test controls at 1, so its shift-mode sign-off did not time the
-  gated registers, and its partition views lack the test control buffers. The next release
-  needs block run 36 signed off.
-* `make signoff` from an empty build folder has run to its end only in stages (runs 34 and 35,
+  gated registers, and its partition views lack the test control buffers.
+* `make signoff` from an empty build folder has run to its end only in stages (runs 34 to 36,
   runs/clean_build.rst). On this machine the whole build takes about 9 hours, more than one
   working session.
 
 ## Targets and results
 
 Partition figures come from partition run 13 (the flow of commit cb00239, signed off with
-`--record`). Block figures come from block run 35, built by `make` from an empty build folder
-on partition run 12 (the flow of commit 0e95ba5, whose third ECO round ran again on run 34's
-second round; signed off with `--record` on the constraints before the `shift` mode change),
-and from the runs that older rows name (runs/README.rst gathers them).
+`--record`). Block figures come from block run 36, built by `make` from an empty build folder
+on partition run 13 (the flow of commit cc7ad56, signed off with `--record` on the current
+constraints), and from the runs that older rows name (runs/README.rst gathers them).
 Timing before routing uses estimated parasitics. Every memory arc rests on the memories'
 typical-only views, so memory paths are estimates at every stage.
 
@@ -66,28 +59,28 @@ typical-only views, so memory paths are estimates at every stage.
 | Throughput | 15 lookups in 16 cycles | 15.000 | runs/function/bench_and_mutants.rst |
 | Partition setup at SS, 1.0625 GHz, 5% OCV, 28 ps | slack at least 0 | +13.7 ps (routed, signed off, on the rebudget) | trie_segment run 13 |
 | Partition hold at FF, 8 ps | slack at least 0 | +19.5 ps (routed, signed off) | trie_segment run 13 |
-| Shift mode at 100 MHz, setup at SS and hold at FF, every data pin timed | slack at least 0 | partition met: +4.54 ns and +19.5 ps, 6,469 timed endpoints; block not yet signed off on the current constraints | trie_segment run 13; runs/scan/shift_mode.rst |
-| Block setup at SS, routed, functional | slack at least 0 | met, +14.2 ps (a read station word into `reg_rdata[58]`); output setup met (+19.1 ps) | fib_lookup run 35, sign-off; runs/clean_build.rst |
-| Block hold, routed | slack at least 0 | met in the `func` mode at SS, TT and FF (+9.8 ps at FF) | fib_lookup run 35, sign-off |
-| Block detailed route | no violation | 0 (140.1 min at 14 threads), and 0 after each of three ECO rounds (656, 127 and 843 nets changed, routed in 96.4, 72.0 and 76.2 min) | fib_lookup runs 34 and 35; runs/clean_build.rst |
-| Block DRC deck | no marker | passed (212 of 1,058 windows, as the deck samples) | fib_lookup run 35, sign-off |
-| Block clock tree | port skew at most 47 ps, clock slew at most 60 ps at TT | met: port skew 38.4 ps at SS, clock slew 54.3 ps at TT | fib_lookup run 35, sign-off; `make clock-report` |
-| Block slew | at most 320 ps | met (297.1 ps at SS); capacitance met | fib_lookup run 35, sign-off |
-| Block sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 28 checks pass, and lvs is open on the `wells` item's 'tool:' row; the release run (`--release`) fails on that item | fib_lookup run 35; runs/fib_lookup/wells_item.rst, runs/fib_lookup/release.rst |
+| Shift mode at 100 MHz, setup at SS and hold at FF, every data pin timed | slack at least 0 | met: partition +4.54 ns and +19.5 ps (6,469 timed endpoints), block +3.886 ns and +10.1 ps (20,450 timed endpoints over both modes) | trie_segment run 13, fib_lookup run 36; runs/scan/shift_mode.rst |
+| Block setup at SS, routed, functional | slack at least 0 | met, +12.6 ps (a read station word into `reg_rdata[44]`), after the threshold swaps (-3.4 ps before) | fib_lookup run 36, sign-off; runs/fib_lookup/threshold_swaps.rst |
+| Block hold, routed | slack at least 0 | met in both modes at SS, TT and FF (+10.1 ps at FF) | fib_lookup run 36, sign-off |
+| Block detailed route | no violation | 0 (99.5 min at 14 threads), and 0 after each of three ECO rounds (739, 468 and 469 nets changed, 57.4, 53.0 and 60.6 min a round); the threshold step reroutes nothing | fib_lookup run 36; runs/clean_build.rst |
+| Block DRC deck | no marker | passed (212 of 1,058 windows, as the deck samples) | fib_lookup run 36, sign-off |
+| Block clock tree | port skew at most 47 ps, clock slew at most 60 ps at TT | met: port skew 35.8 ps at SS, clock slew 56.2 ps at TT | fib_lookup run 36, sign-off; `make clock-report` |
+| Block slew | at most 320 ps | met (292.8 ps at SS); capacitance met | fib_lookup run 36, sign-off |
+| Block sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 28 checks pass, and lvs is open on the `wells` item's 'tool:' row | fib_lookup run 36; runs/fib_lookup/wells_item.rst |
 | Static IR drop, partition share | at most 0.5% | 0.255% VDD, 0.404% VSS | trie_segment run 13, sign-off |
-| Static IR drop, block share | at most 2.5% | 1.83% VDD, 1.91% VSS (worst at `u_dst_lo`) | fib_lookup run 35, sign-off |
-| Block power, TT, workload | (recorded) | 142.4 mW | fib_lookup run 35, sign-off |
-| SLVT share | at most 32% of cells | partition 0.0% (routed), block 0.5% of its own cells (81 of 16,618) and 0.1% with the four partitions (routed) | `make targets` on fib_lookup run 35 and trie_segment run 12 |
-| Partition utilization | 53% | 53.9% placed with scan, 56.3% routed (reported only) | trie_segment run 12, `make targets` |
+| Static IR drop, block share | at most 2.5% | 1.83% VDD, 1.91% VSS (worst at `u_dst_lo`) | fib_lookup run 36, sign-off |
+| Block power, TT, workload | (recorded) | 142.4 mW | fib_lookup run 36, sign-off |
+| SLVT share | at most 32% of cells | partition 0.0% (routed), block 0.4% of its own cells (70 of 16,383) and 0.1% with the four partitions (routed) | `make targets` on fib_lookup run 36 and trie_segment run 13 |
+| Partition utilization | 53% | 53.9% placed with scan, 56.3% routed (reported only) | trie_segment run 13, `make targets` |
 | Partition outline | about 2:1 | 168.048 x 83.160 um (2.02:1) | trie_segment run 4 |
 | Block outline | about 2:1 | 450.036 x 224.910 um (2.001:1) | runs/targets/targets.rst |
 | Gaps between partitions | at most 12 um | spine 10.8 um, column gap 2.16 um | runs/targets/targets.rst |
 | Partition cells (estimate 22,000) | estimate | 4,942 at first synthesis | trie_segment run 1 |
-| Block's own cells (estimate 12,000) | estimate | 9,189 at synthesis, 12,058 placed, 16,384 routed (runs 18 and 21); 16,618 routed (run 35, with tree, repair and ECO buffers) | fib_lookup runs 18, 21 and 35 |
+| Block's own cells (estimate 12,000) | estimate | 9,189 at synthesis, 12,058 placed, 16,384 routed (runs 18 and 21); 16,383 routed (run 36, with tree, repair and ECO buffers) | fib_lookup runs 18, 21 and 36 |
 | Coverage | 90% of lines and branches | block 99.5% and 98.7%, partition 100% | runs/function/bench_and_mutants.rst |
 | Mutants | 26 of 30, 14 of 20 in control | block 28 and 18, partition 27 and 19 | runs/function/bench_and_mutants.rst |
-| Flat timing, four partitions, routed | every port group met | met on the rebudget: every port group meets setup at SS (at least +70.1 ps, `u_dst_lo` lookup out) and hold at FF (at least +13.8 ps, `u_dst_hi` read-back); the block's own paths +6.9 ps of setup and +0.3 ps of hold. On the old budget (run 26): hold -13.2 ps, setup -40.1 ps | fib_lookup runs 35 and 26 (`make flat-timing`); tables in the specification, section Partition timing budget |
-| Scan shift through every chain | every chain shifts | both levels' routed netlists pass (5 of 5 runs: both levels shift, and three broken chains are caught) | fib_lookup run 35 (`make scan-check`); runs/scan/final_shift.rst |
+| Flat timing, four partitions, routed | every port group met | met on the rebudget in both modes: every port group meets setup at SS (at least +80.5 ps, `u_dst_lo` lookup out) and hold at FF (at least +15.9 ps, `u_src_hi` read-back); the block's own paths +12.6 ps of setup and +10.1 ps of hold. On the old budget (run 26): hold -13.2 ps, setup -40.1 ps | fib_lookup runs 36 and 26 (`make flat-timing`); tables in the specification, section Partition timing budget |
+| Scan shift through every chain | every chain shifts | both levels' routed netlists pass (5 of 5 runs: both levels shift, and three broken chains are caught) | fib_lookup run 36 (`make scan-check`); runs/scan/final_shift.rst |
 
 ## Closed and open
 
@@ -192,8 +185,22 @@ rebuilt from an empty folder and identical to its frozen views, then passed timi
 and failed sign-off's electrical item, since both controls now switch and met the test-enable
 gate without a buffer. Partition run 13 adds a buffer at each of the two pins and gives SIGNOFF
 PASS: setup +13.7 ps at SS and hold +19.5 ps at FF in `func`, +4.54 ns and +19.5 ps in `shift`
-(runs/trie_segment/port_buffers.rst). Its views are frozen, and block run 36 is built on them
-through two of its three ECO rounds.
+(runs/trie_segment/port_buffers.rst). Its views are frozen, and a second build from an empty
+folder gave the same views.
+
+Block run 36 is the current flow from an empty build folder on partition run 13. Its third ECO
+round left two read-back words at -3.4 ps of setup and one key bit's inverter at 340.0 ps of
+slew, so sign-off failed on slack and electrical. A last ECO step now swaps cells to a faster
+threshold flavour of the same outline and pins, which needs no reroute, on the parasitics that
+sign-off reads (19 cells, 2.3 minutes; runs/fib_lookup/threshold_swaps.rst). Its full sign-off
+(`--record`, runs/signoff.csv) on the current constraints gave SIGNOFF OPEN with 28 checks passed
+and only the `wells` item open: setup +12.6 ps at SS and hold +10.1 ps at FF in `func`,
++3.886 ns and +10.1 ps in `shift`, slew 292.8 ps at SS, clock slew 56.2 ps at TT, port skew
+35.8 ps at SS. The old constraints timed 16,856 endpoints on the same database and the current
+ones 20,450 (runs/scan/shift_mode.rst). Flat timing passes in both modes (block setup +12.6 ps,
+hold +10.1 ps, every port group met), and the clock report, the scan shift (5 of 5), the
+four-state reset, the wells check (5 of 5), the targets (9 passed, 1 reported) and `make handoff`
+pass on it.
 
 The RTL is frozen at commit 6703b9a. The specification (section Outlines at RTL freeze) gives
 each level's outline. Any later RTL change needs a reason from a report, a review finding or a
@@ -229,9 +236,10 @@ Closed:
   n-well taps of each level's own cells (tests/wells).
 * `make signoff` builds both levels to GDS, runs the full sign-off at both levels and then the
   own checks; the partition's sign-off runs while the block is built on its views.
-* The block's setup, hold, slew, clock slew, port skew and output paths in the `func` mode
-  (run 35, on partition run 12), after three ECO rounds on the extracted parasitics.
-* Flat timing of the four instances of partition run 12 at SS and FF in both modes (run 35).
+* The block's setup, hold, slew, clock slew, port skew and output paths in both modes (run 36,
+  on partition run 13), after three ECO rounds and the threshold swap step on the extracted
+  parasitics.
+* Flat timing of the four instances of partition run 13 at SS and FF in both modes (run 36).
 * The clock tree stage repeats exactly (five runs byte for byte, on three machines), since it no longer runs
   `optimize_mirroring` (runs/clean_build.rst, section Cause).
 * The hand-off views (`make handoff`), with the block abstract's clock pin marked as a clock
@@ -241,31 +249,32 @@ Closed:
 
 Open (each with its pending row where sign-off judges it):
 
-* The block on partition run 13 and the current constraints (block run 36) has been built
-  through two of its three ECO rounds. Its third round, its sign-off in both modes, flat timing,
-  the own checks on its final netlists and `make handoff` have not run. Until then the block's figures are run 35's, whose `shift` mode sign-off did
-  not time the gated registers, and `make handoff` has no block run that matches the frozen
-  partition (run 35's stream holds partition run 12).
-
-* Sign-off's lvs `wells` item reads 884 n-wells as untapped at the block on runs 29 to 35 (852 on
-  run 26; a 'tool:' pending row, tried again with signoff 1.6d on run 35). They are the n-wells that hold a
-  transistor inside the four partitions, 221 an instance, which the item judges against the
+* Sign-off's lvs `wells` item reads 900 n-wells as untapped at the block on run 36 (884 on runs
+  29 to 35, 852 on run 26; a 'tool:' pending row, tried again with signoff 1.6d on run 36). They
+  are the n-wells that hold a transistor inside the four partitions, 225 an instance on
+  partition run 13, which the item judges against the
   block's own taps only. Every one of them touches the partition's taps, and the partition passes
   the item on its own stream. A probe with one top-cell n-well joining 70 rows of `u_dst_lo` to a
   block n-well read 814 (runs/fib_lookup/wells_item.rst). `make wells` stands in: every n-well of
   the block's own cells touches a block tap, and every n-well with a transistor touches a tap of
   its own level. The block's release run fails on this item alone, so the block is not signed
   off.
-* The block's own hold margin in flat timing is 0.3 ps at FF on run 35, on a register port
-  input (`reg_addr[5]` into `u_update_unit.address_sample[5]`, whose clock arrives at 421.9 ps
-  against the reference register's 351.3 ps); the block alone reads at least +9.8 ps. The flat clock offset at the reference register differs from
-  layout to layout (run 33 +2.9 ps with a 20 ps guard, run 34 -1.8 ps with the same guard), so a
-  later layout may need a wider guard again.
+* The block's own hold margin in flat timing rests on the third round's input hold guard of
+  30 ps (137 endpoints buffered on run 36, which reads +10.1 ps flat). The flat clock offset at
+  the reference register differs from layout to layout (run 33 +2.9 ps with a 20 ps guard, run 34
+  -1.8 ps with the same guard, run 35 +0.3 ps with 30 ps), so a later layout may need a wider
+  guard again.
+* The threshold swap step times its own session's figures wrongly after the swaps: the flow
+  mode's setup read -770.9 ps where a fresh read of the written database gives -265.5 ps. The
+  stage therefore checks the written database in a fresh session and fails on a miss; the cause
+  in the timer was not found.
+* Block run 36's third ECO round read +20.3 ps of setup on the placement estimates of its changed
+  nets and -3.4 ps once they were extracted. The rounds' own figures are not a reliable
+  forecast of sign-off, and the threshold step closes the last few picoseconds.
 * `make signoff` from an empty build folder takes about 9 hours on this machine (partition 66
   minutes, block to detailed route about 3.5 hours, three ECO rounds about 4.3 hours, sign-off
-  26 minutes), more than a working session. Run 35 is its result, built in stages from the
-  stamps of one build folder over three working sessions, with only the third round run twice
-  (the second time with the fixes above). It has not run through in one go.
+  26 minutes), more than a working session. Run 36 is its result, built in stages from the
+  stamps of one build folder over two working sessions. It has not run through in one go.
 * The ECO's slew step took every pin of the slew report as a load. After the detailed route the
   report also lists driver pins (45 of 65), and `insert_buffer` given a driver as its load moves
   the driver onto the new buffer's net, which leaves a net with two drivers. The step now takes
@@ -288,7 +297,7 @@ Open (each with its pending row where sign-off judges it):
 * The floorplan's west column (11.9 um between the die edge and the partitions and the
   next-hop memory) carries every port net, the port registers and the register port, and is
   where global route is crowded. It is the cause behind the read-back detour, and the worst setup
-path of run 35 (+14.2 ps) is still such a read-back word.
+path of run 36 (+12.6 ps) is still such a read-back word.
 * The partition's routed utilization (56.3%) is outside the 53% +/- 2 window of the
   placed-design check, which applies to the placed database.
 * The locked limits give `cells = 44000` for the partition and `24000` for the block, twice the
@@ -332,7 +341,7 @@ obstructed and the supplies as M8 and M9 pins, Liberty at the three corners, eac
 session of its own without a driving cell, netlist, SPEF, the eight scan chains and both SDC
 files), then `MANIFEST.csv` with each file's size, SHA-256, level, run and commit. On run 33 it
 took 82 s, and on runs 34 and 35 226 s and 188 s on the slower machine (PASS); with the
-budget table, 229 s and 247 s on run 35. doc/integration.rst is the guide to these views for chip
+budget table, 229 s and 247 s on run 35, and 91 s on run 36. doc/integration.rst is the guide to these views for chip
 integration.
 The SDC files source `/opt/signoff/sdc.tcl` for their port budgets.
 
