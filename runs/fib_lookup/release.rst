@@ -1,5 +1,25 @@
-Block release run (run 35)
+Block release run (run 36)
 ==========================
+
+The release run judges block run 36 with the release bars, under which an open item fails. It
+ran on commit f5ee216, which records run 36, after the ``--record`` sign-off of the same
+layout::
+
+   signoff run signoff/fib_lookup.toml -j 12 --release --out /var/cache/camphorwood/release36
+
+It took 15 minutes at 12 cores. The verdict::
+
+   FAIL  lvs          6 of 7 items passed, 271 s
+           fail wells: 900 n-wells reach no tap (fill every row): 266.136,164.16 um, 266.136,159.84 um, 266.136,149.04 um, 266.136,162.54 um, 266.136,142.56 um and 895 more
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL fib_lookup (not signed off): 29 passed; failed: lvs; not applicable: frozen, antenna, rebuilt, faults
+
+As on run 35 below, the one failure is the ``wells`` item, now at 900 n-wells (225 in each
+partition instance of partition run 13). Every other check passed, both modes' timing among
+them, and the ``record`` check matched all 18 figures of runs/signoff.csv.
+
+Run 35
+------
 
 The release run judges block run 35 with the release bars, under which an open item fails. It
 ran on the working tree that records run 35, with its pending rows, after the ``--record``

@@ -30,8 +30,8 @@ the timer (runs/scan/shift_mode.rst). Both levels are built and checked on them.
   `wells` item. It counts the n-wells that hold a transistor inside the four partitions
   (4 x 225 = 900) and judges them against the block's own taps only, while every one of them
   touches the partition's taps (runs/fib_lookup/wells_item.rst). It stands on a 'tool:' pending
-  row, and `make wells` stands in. A release run (`--release`) fails on any open item, so the
-  block cannot be released while the row stands; it was not run on run 36.
+  row, and `make wells` stands in. The release run (`--release`) failed on that item alone
+  (29 checks passed, record 18 of 18; runs/fib_lookup/release.rst).
 * Flat timing on run 36, with partition run 13 in all four places, passes in both modes
   (`make flat-timing`): every port group meets setup at SS (at least +80.5 ps) and hold at FF
   (at least +15.9 ps), and the block's own paths meet setup at SS (+12.6 ps) and hold at FF
@@ -41,8 +41,8 @@ the timer (runs/scan/shift_mode.rst). Both levels are built and checked on them.
   are the ones that held both test controls at 1, so its shift-mode sign-off did not time the
   gated registers, and its partition views lack the test control buffers.
 * `make signoff` from an empty build folder has run to its end only in stages (runs 34 to 36,
-  runs/clean_build.rst). On this machine the whole build takes about 9 hours, more than one
-  working session.
+  runs/clean_build.rst). Run 36's block stages from the clock tree to the stream took 5.0
+  hours on this machine, and an earlier machine took about 9 hours for the whole build.
 
 ## Targets and results
 
@@ -66,7 +66,7 @@ typical-only views, so memory paths are estimates at every stage.
 | Block DRC deck | no marker | passed (212 of 1,058 windows, as the deck samples) | fib_lookup run 36, sign-off |
 | Block clock tree | port skew at most 47 ps, clock slew at most 60 ps at TT | met: port skew 35.8 ps at SS, clock slew 56.2 ps at TT | fib_lookup run 36, sign-off; `make clock-report` |
 | Block slew | at most 320 ps | met (292.8 ps at SS); capacitance met | fib_lookup run 36, sign-off |
-| Block sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 28 checks pass, and lvs is open on the `wells` item's 'tool:' row | fib_lookup run 36; runs/fib_lookup/wells_item.rst |
+| Block sign-off | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 28 checks pass, and lvs is open on the `wells` item's 'tool:' row; the release run (`--release`) fails on that item | fib_lookup run 36; runs/fib_lookup/wells_item.rst, runs/fib_lookup/release.rst |
 | Static IR drop, partition share | at most 0.5% | 0.255% VDD, 0.404% VSS | trie_segment run 13, sign-off |
 | Static IR drop, block share | at most 2.5% | 1.83% VDD, 1.91% VSS (worst at `u_dst_lo`) | fib_lookup run 36, sign-off |
 | Block power, TT, workload | (recorded) | 142.4 mW | fib_lookup run 36, sign-off |
